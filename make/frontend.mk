@@ -65,10 +65,12 @@ check-insertion:
 
 checks: check-cells check-reset check-scan check-hold check-insertion check-floorplan
 
-# full sign-off of the routed block
+# full sign-off of the routed block, at a pinned core count so that runs repeat
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: $(PNR_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG)
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) checks
 
 # continuous integration

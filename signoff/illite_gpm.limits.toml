@@ -107,3 +107,8 @@ max = 8.0
 [[goal]]
 figure = "bench_cycles_per_cu32"
 max = 32.0
+
+# outline at RTL freeze: 62% starting utilization gives a die of 368.5 x 190.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 70100
