@@ -72,22 +72,36 @@ proc place_at {inst x y} {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
 }
 
+# tree nets within a radius of a point, nearest to the goal by estimate first
+proc ranked_taps {x y radius skip} {
+  set ranked {}
+  foreach {net arrival location} $::candidates {
+    if {$net in $skip} continue
+    lassign $location net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance > $radius} continue
+    set estimate [expr {$arrival + $::cts(sram_tap_delay) + $::cts(sram_wire_factor) * $distance * $distance \
+      + $::cts(sram_buffer_delay)}]
+    lappend ranked [list [expr {abs($estimate - $::goal)}] $net $net_x $net_y]
+  }
+  return [lrange [lsort -real -index 0 $ranked] 0 [expr {$::cts(sram_tries) - 1}]]
+}
+
+proc move_tap {tap entry} {
+  lassign $entry estimate net net_x net_y
+  place_at $tap $net_x $net_y
+  set tap_input [$tap findITerm A]
+  $tap_input disconnect
+  $tap_input connect $net
+}
+
 set index 0
 foreach clock_pin $sram_clocks {
   lassign [pin_location $clock_pin] x y
-  set ranked {}
-  foreach {net arrival location} $candidates {
-    lassign $location net_x net_y
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$distance > $cts(sram_radius)} continue
-    set estimate [expr {$arrival + $cts(sram_tap_delay) + $cts(sram_wire_factor) * $distance * $distance \
-      + $cts(sram_buffer_delay)}]
-    lappend ranked [list [expr {abs($estimate - $goal)}] $net $net_x $net_y]
-  }
+  set ranked [ranked_taps $x $y $cts(sram_radius) {}]
   if {![llength $ranked]} {
     error "no tree net within $cts(sram_radius) um of [[$clock_pin getInst] getName]"
   }
-  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$cts(sram_tries) - 1}]]
 
   lassign [lindex $ranked 0] estimate net net_x net_y
   $clock_pin connect $net
@@ -97,24 +111,41 @@ foreach clock_pin $sram_clocks {
   insert_buffer -buffer_cell $cts(sram_tap_buffer) -load_pins [get_pins [$buffer_input getName]] \
     -location [list $net_x $net_y] -buffer_name sram_clock_tap_$index -net_name sram_clock_feed_$index
   set tap [[[$buffer_input getNet] getFirstOutput] getInst]
-  set tap_input [$tap findITerm A]
 
   set best ""
   foreach entry $ranked {
-    lassign $entry estimate net net_x net_y
-    place_at $tap $net_x $net_y
-    $tap_input disconnect
-    $tap_input connect $net
+    move_tap $tap $entry
     set error [sram_error $clock_pin]
     if {$best eq "" || $error < $best_error} {
       set best $entry
       set best_error $error
     }
   }
-  lassign $best estimate net net_x net_y
-  place_at $tap $net_x $net_y
-  $tap_input disconnect
-  $tap_input connect $net
+
+  # An SRAM whose clock pin lies far from every early net, as at the north edge, would be clocked
+  # late. It tries the nets farther out too, since the long wire lies between its own two buffers.
+  if {$best_error > $cts(sram_tolerance)} {
+    set near_master [$tap getMaster]
+    set far_master [[ord::get_db] findMaster $cts(sram_far_tap_buffer)]
+    set far_chosen 0
+    $tap swapMaster $far_master
+    set tried [lmap entry $ranked { lindex $entry 1 }]
+    foreach entry [ranked_taps $x $y $cts(sram_far_radius) $tried] {
+      move_tap $tap $entry
+      set error [sram_error $clock_pin]
+      if {$error < $best_error} {
+        set best $entry
+        set best_error $error
+        set far_chosen 1
+      }
+    }
+    if {!$far_chosen} {
+      $tap swapMaster $near_master
+    }
+  }
+  move_tap $tap $best
+  puts [format "SRAM %s on %s, %.1f ps from the goal" [[$clock_pin getInst] getName] [[lindex $best 1] getName] \
+    $best_error]
   incr index
 }
 detailed_placement

@@ -126,6 +126,12 @@ set cts(sram_tap_buffer) BUFx8_ASAP7_75t_SL
 set cts(sram_radius) 120
 set cts(sram_tries) 4
 
+# An SRAM that ends more than the tolerance from its goal tries nets out to the far radius, through a
+# stronger tap buffer that drives the longer wire.
+set cts(sram_tolerance) 10
+set cts(sram_far_radius) 220
+set cts(sram_far_tap_buffer) BUFx16f_ASAP7_75t_SL
+
 # estimates that rank the SRAM taps before they are measured (ps, and ps per square micron of distance)
 set cts(sram_buffer_delay) 60
 set cts(sram_tap_delay) 25
