@@ -78,14 +78,37 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 ci:
 	bash scripts/ci.sh
 
-# hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and constraints
+# hand-off views: GDS, LEF and netlist, Liberty, SPEF and constraints for each corner, each read back
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
+VIEW_THREADS ?= 2
+VIEW_INPUTS := $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl flow/common.tcl flow/settings.tcl \
+  $(FUNC_SDC) constraints/shift.sdc
+VIEW_CHECKED := $(VIEWS_DIR)/reports/checked
 
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/illite_gpm_$(corner).lib)
+.PHONY: views views-self-test
+views: $(VIEW_CHECKED)
+	$(PYTHON) scripts/cell_report.py $(PNR_DIR)/final.def --out $(VIEWS_DIR)/cell_report.rst --lib-dir $(LIB_DIR)
 
-$(VIEWS_DIR)/illite_gpm_%.lib: $(PNR_DIR)/final.gds flow/views.tcl $(FUNC_SDC) constraints/shift.sdc
-	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	  || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+# the functional session of a corner extracts the parasitics that its shift session reads
+$(VIEWS_DIR)/illite_gpm_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEWS_DIR)/reports
+	for mode in func shift; do \
+	  log=$(VIEWS_DIR)/reports/views_$${mode}_$*.log; \
+	  VIEW_CORNER=$* VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) \
+	    $(PNR) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
+
+.NOTPARALLEL: $(VIEW_CHECKED)
+$(VIEW_CHECKED): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/illite_gpm_$(corner).lib) $(PNR_DIR)/final.def \
+  flow/views_check.tcl scripts/check_views.py
+	THREADS=$(VIEW_THREADS) $(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def \
+	  --gds $(PNR_DIR)/final.gds --netlist $(PNR_DIR)/final.v --pnr "$(PNR)" \
+	  --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS)
+	@touch $@
+
+# each check shown failing on a bad input
+views-self-test: $(VIEW_CHECKED)
+	THREADS=$(VIEW_THREADS) $(PYTHON) scripts/check_views.py --self-test --views $(VIEWS_DIR) \
+	  --def $(PNR_DIR)/final.def --pnr "$(PNR)" --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS)
+	$(PYTHON) scripts/cell_report.py --self-test --lib-dir $(LIB_DIR)

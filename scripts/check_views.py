@@ -1,0 +1,839 @@
+#!/usr/bin/env python3
+"""Read back the hand-off views and check each one against the routed block."""
+
+import argparse
+import hashlib
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+CORNERS = ["SS", "TT", "FF"]
+MODES = ["func", "shift"]
+ARC_TOLERANCE_PS = 3.0
+SLACK_TOLERANCE_PS = 1.0
+GEOMETRY_TOLERANCE_UM = 0.0005
+SESSION_TIMEOUT_S = 900
+DESIGN = "illite_gpm"
+HELPER_WORDS = re.compile(r"^[ \t]*source\b|at_mean_arrival|mean_clock_arrival|/opt/signoff", re.M)
+
+
+class Result:
+    def __init__(self, name):
+        self.name = name
+        self.failures = []
+        self.notes = []
+
+    def fail(self, message):
+        self.failures.append(message)
+
+    def note(self, message):
+        self.notes.append(message)
+
+    @property
+    def passed(self):
+        return not self.failures
+
+    def lines(self):
+        status = "PASS" if self.passed else "FAIL"
+        text = [f"{status} {self.name}"]
+        text += [f"  {line}" for line in self.notes]
+        text += [f"  error: {line}" for line in self.failures[:20]]
+        if len(self.failures) > 20:
+            text.append(f"  error: {len(self.failures) - 20} more")
+        return text
+
+
+# layout facts
+
+def read_def(path):
+    """Die box, pins and routing layers of a DEF, in microns."""
+    die = None
+    units = None
+    pins = {}
+    layers = set()
+    section = None
+    entry = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and "MICRONS" in words:
+                units = float(words[words.index("MICRONS") + 1])
+            elif words[0] == "DIEAREA":
+                numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
+                die = numbers[:4]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif words[0] in ("PINS", "NETS", "SPECIALNETS") and section is None:
+                section = words[0]
+            elif section == "PINS":
+                entry.append(line)
+                if line.rstrip().endswith(";"):
+                    name, pin = parse_def_pin(" ".join(entry))
+                    pins[name] = pin
+                    entry = []
+            elif section in ("NETS", "SPECIALNETS"):
+                for match in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(\w+)", line):
+                    layers.add(match.group(1))
+    if die is None or units is None:
+        raise ValueError(f"{path}: no DIEAREA or UNITS")
+    die = [value / units for value in die]
+    for pin in pins.values():
+        pin["rects"] = [(layer, *[value / units for value in box]) for layer, *box in pin["rects"]]
+    return {"die": die, "pins": pins, "layers": layers}
+
+
+def orient_box(box, orientation):
+    x0, y0, x1, y1 = box
+    corners = [(x0, y0), (x1, y1)]
+    turn = {
+        "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+        "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+        "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+        "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+    }[orientation]
+    points = [turn(x, y) for x, y in corners]
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def parse_def_pin(text):
+    name = text.split()[1]
+    direction = re.search(r"\+\s*DIRECTION\s+(\w+)", text)
+    use = re.search(r"\+\s*USE\s+(\w+)", text)
+    rects = []
+    for port in re.split(r"\+\s*PORT\b", text)[1:]:
+        place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", port)
+        if not place:
+            raise ValueError(f"DEF pin {name} has a port without a location")
+        x, y, orientation = int(place.group(1)), int(place.group(2)), place.group(3)
+        for layer, *box in re.findall(
+                r"\+\s*LAYER\s+(\w+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+            x0, y0, x1, y1 = orient_box([int(value) for value in box], orientation)
+            rects.append((layer, x + x0, y + y0, x + x1, y + y1))
+    return name, {"direction": direction.group(1) if direction else "",
+                  "use": use.group(1) if use else "SIGNAL", "rects": rects}
+
+
+def read_facts(path, result):
+    if not Path(path).is_file():
+        result.fail(f"no read-back facts in {path}")
+        return []
+    return [line.rstrip("\n").split() for line in open(path) if line.strip()]
+
+
+# GDS, read by KLayout's Python
+
+def gds_facts(path):
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    box = layout.top_cells()[0].dbbox() if tops else None
+    return {"tops": tops, "bbox": [box.left, box.bottom, box.right, box.top] if box else None}
+
+
+def check_gds(gds, layout, klayout_python, result, original=None):
+    if not klayout_python:
+        result.fail("no Python with the klayout module given (--klayout-python)")
+        return
+    try:
+        run = subprocess.run([klayout_python, __file__, "gds-facts", str(gds)], capture_output=True,
+                             text=True, timeout=SESSION_TIMEOUT_S)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        result.fail(f"KLayout read of {gds} did not finish: {error}")
+        return
+    if run.returncode != 0:
+        result.fail(f"KLayout could not read {gds}: {run.stderr.strip()[-300:]}")
+        return
+    facts = json.loads(run.stdout)
+    if facts["tops"] != [DESIGN]:
+        result.fail(f"top cells {facts['tops']}, expected only {DESIGN}")
+    die = layout["die"]
+    if facts["bbox"] is None or any(abs(a - b) > GEOMETRY_TOLERANCE_UM for a, b in zip(facts["bbox"], die)):
+        result.fail(f"bounding box {facts['bbox']} um, die {die} um")
+    result.note("top cell {}, bounding box {:.3f} x {:.3f} um".format(
+        ", ".join(facts["tops"]), *(facts["bbox"][2:] if facts["bbox"] else [0, 0])))
+    if original is not None:
+        if sha256(gds) == sha256(original):
+            result.note(f"identical to {original}")
+        else:
+            result.fail(f"differs from {original}")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# abstract
+
+def check_lef(facts_file, layout, ports, result):
+    rows = read_facts(facts_file, result)
+    if not rows:
+        return
+    size = None
+    pins = {}
+    obstructions = set()
+    for row in rows:
+        if row[0] == "size":
+            size = [float(row[1]), float(row[2])]
+        elif row[0] == "pin":
+            name, direction, use, layer = row[1:5]
+            pin = pins.setdefault(name, {"direction": direction, "use": use, "rects": []})
+            pin["rects"].append((layer, *[float(value) for value in row[5:9]]))
+        elif row[0] == "obs":
+            obstructions.add(row[1])
+        else:
+            result.fail(f"unparsed read-back line: {' '.join(row)}")
+    x0, y0, x1, y1 = layout["die"]
+    if size is None or abs(size[0] - (x1 - x0)) > GEOMETRY_TOLERANCE_UM or abs(size[1] - (y1 - y0)) > GEOMETRY_TOLERANCE_UM:
+        result.fail(f"abstract size {size}, die {x1 - x0:.3f} x {y1 - y0:.3f} um")
+    if x0 != 0 or y0 != 0:
+        result.fail(f"die origin ({x0}, {y0}) is not 0, 0")
+
+    for name, direction in ports.items():
+        if name not in pins:
+            result.fail(f"netlist port {name} has no pin")
+        elif pins[name]["direction"].lower() != direction.lower():
+            result.fail(f"pin {name} is {pins[name]['direction']}, the netlist port {direction}")
+
+    sides = {}
+    for name, pin in layout["pins"].items():
+        if name not in pins:
+            result.fail(f"layout pin {name} is missing from the abstract")
+            continue
+        expected = sorted(pin["rects"])
+        found = sorted(pins[name]["rects"])
+        if len(expected) != len(found) or any(
+                a[0] != b[0] or any(abs(p - q) > GEOMETRY_TOLERANCE_UM for p, q in zip(a[1:], b[1:]))
+                for a, b in zip(expected, found)):
+            result.fail(f"pin {name}: abstract {found[:2]}, layout {expected[:2]}")
+            continue
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, px0, py0, px1, py1 in found:
+            edges = [side for side, touches in (("west", abs(px0 - x0) <= GEOMETRY_TOLERANCE_UM),
+                                                ("east", abs(px1 - x1) <= GEOMETRY_TOLERANCE_UM),
+                                                ("south", abs(py0 - y0) <= GEOMETRY_TOLERANCE_UM),
+                                                ("north", abs(py1 - y1) <= GEOMETRY_TOLERANCE_UM)) if touches]
+            if not edges:
+                result.fail(f"pin {name} on {layer} is not on the die edge")
+            for side in edges:
+                sides.setdefault((side, layer), 0)
+                sides[(side, layer)] += 1
+    extra = sorted(set(pins) - set(layout["pins"]))
+    if extra:
+        result.fail(f"abstract pins that the layout lacks: {' '.join(extra[:10])}")
+
+    missing = sorted(layout["layers"] - obstructions)
+    if missing:
+        result.fail(f"no blockage on the routing layers {' '.join(missing)}")
+    result.note(f"{len(pins)} pins, {len(ports)} netlist ports; signal pins by edge and layer: "
+                + ", ".join(f"{side} {layer} {count}" for (side, layer), count in sorted(sides.items())))
+    result.note(f"blockages on {' '.join(sorted(obstructions))}; layout routes on {' '.join(sorted(layout['layers']))}")
+
+
+# netlist and parasitics
+
+def design_facts(path, result):
+    facts = {"instances": None, "ports": {}, "counts": {}, "drivers": []}
+    for row in read_facts(path, result):
+        if row[0] == "instances":
+            facts["instances"] = int(row[1])
+        elif row[0] == "port":
+            facts["ports"][row[1]] = row[2]
+        elif row[0] in ("unannotated", "partially_unannotated"):
+            facts["counts"][row[0]] = int(row[1])
+        elif row[0] == "driver":
+            facts["drivers"].append((row[1], row[2], row[3]))
+        else:
+            result.fail(f"unparsed read-back line: {' '.join(row)}")
+    return facts
+
+
+def check_netlist(facts, database_file, result):
+    rows = read_facts(database_file, result)
+    expected = int(rows[0][1]) if rows and rows[0][0] == "instances" else None
+    if expected is None:
+        result.fail(f"no instance count in {database_file}")
+    elif facts["instances"] != expected:
+        result.fail(f"netlist has {facts['instances']} instances, the database {expected}")
+    else:
+        result.note(f"{facts['instances']} instances, as in the database")
+
+
+def check_spef(facts, result):
+    counts = facts["counts"]
+    if set(counts) != {"unannotated", "partially_unannotated"}:
+        result.fail(f"annotation report not understood: {counts}")
+        return
+    listed = {kind: sum(1 for driver in facts["drivers"] if driver[0] == kind) for kind in counts}
+    if listed != counts:
+        result.fail(f"annotation counts {counts}, drivers listed {listed}")
+    floating = 0
+    for kind, name, loads in facts["drivers"]:
+        if kind == "unannotated" and loads in ("0", "unconnected"):
+            floating += 1
+        else:
+            result.fail(f"{kind} driver {name} with {loads} loads")
+    result.note(f"{counts['unannotated']} unannotated and {counts['partially_unannotated']} partially annotated "
+                f"drivers; {floating} of them drive no load (no net or a net with no wire)")
+
+
+# constraints
+
+def budget_groups(text):
+    groups = {}
+    for line in text.splitlines():
+        match = re.match(r"^set_(input|output)_delay\s+(\{\*\}\$\w+|-clock\s+\w+)\s+-(max|min)\s+(\S+)\s+(.+)$", line)
+        if match:
+            groups[(match.group(1), match.group(3), match.group(5).strip())] = match.group(2)
+    return groups
+
+
+def slack_rows(path, result):
+    rows = {}
+    if not Path(path).is_file():
+        result.fail(f"no slacks in {path}")
+        return rows
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 4:
+            result.fail(f"{path}: unparsed line {line.strip()}")
+            continue
+        kind, side, slack, ports = fields
+        rows[(kind, side, ports)] = slack
+    return rows
+
+
+def check_sdc(sdc, own_file, readback_file, result):
+    if not Path(sdc).is_file():
+        result.fail(f"missing {sdc}")
+        return
+    text = open(sdc).read()
+    for match in HELPER_WORDS.finditer(text):
+        line = text[text.rfind("\n", 0, match.start()) + 1:text.find("\n", match.start())]
+        result.fail(f"{sdc} still depends on the helper: {line.strip()}")
+    groups = budget_groups(text)
+    for key, reference in groups.items():
+        if not reference.startswith("-clock"):
+            result.fail(f"budget without a clock: {key}")
+    own = slack_rows(own_file, result)
+    if set(own) != set(groups):
+        result.fail(f"budget groups differ from the source: {sorted(set(own) ^ set(groups))[:4]}")
+    readback = slack_rows(readback_file, result)
+    worst = 0.0
+    for key, slack in own.items():
+        other = readback.get(key)
+        if other is None:
+            result.fail(f"group {key} not timed on read-back")
+        elif (slack == "none") != (other == "none"):
+            result.fail(f"group {key}: {slack} in the block's timing, {other} with {sdc}")
+        elif slack != "none":
+            difference = float(other) - float(slack)
+            worst = max(worst, abs(difference))
+            if abs(difference) > SLACK_TOLERANCE_PS:
+                result.fail(f"group {key[0]} {key[1]} {key[2]}: slack {float(other):.3f} ps, "
+                            f"the block's own {float(slack):.3f} ps")
+    result.note(f"{len(own)} budget lines, worst group slack difference {worst:.3f} ps "
+                f"(tolerance {SLACK_TOLERANCE_PS} ps)")
+
+
+# Liberty
+
+TOKEN = re.compile(r'\s*(?:/\*.*?\*/|\\\n|("(?:[^"\\]|\\.)*")|([{}();:,])|([^\s{}();:,"\\]+))', re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def liberty_tokens(text):
+    position = 0
+    end = len(text.rstrip())
+    while position < end:
+        match = TOKEN.match(text, position)
+        if not match or match.end() == position:
+            raise ValueError(f"unreadable text at character {position}")
+        position = match.end()
+        if match.group(1) is not None:
+            yield match.group(1)[1:-1]
+        elif match.group(2) is not None:
+            yield ("symbol", match.group(2))
+        elif match.group(3) is not None:
+            yield match.group(3)
+
+
+def parse_liberty(text):
+    tokens = [token for token in liberty_tokens(text)]
+    position = 0
+
+    def take():
+        nonlocal position
+        if position >= len(tokens):
+            raise ValueError("the file ends inside a group")
+        position += 1
+        return tokens[position - 1]
+
+    def arguments():
+        values = []
+        while True:
+            token = take()
+            if token == ("symbol", ")"):
+                return values
+            if token != ("symbol", ","):
+                values.append(token)
+
+    def body(group):
+        while True:
+            name = take()
+            if name == ("symbol", "}"):
+                return group
+            if isinstance(name, tuple):
+                raise ValueError(f"unexpected {name[1]} in {group.kind}")
+            symbol = take()
+            if symbol == ("symbol", ":"):
+                words = []
+                while True:
+                    token = take()
+                    if token == ("symbol", ";"):
+                        break
+                    words.append(token if isinstance(token, str) else token[1])
+                group.attributes[name] = " ".join(words)
+            elif symbol == ("symbol", "("):
+                values = arguments()
+                if position < len(tokens) and tokens[position] == ("symbol", "{"):
+                    take()
+                    group.groups.append(body(Group(name, values)))
+                else:
+                    if position < len(tokens) and tokens[position] == ("symbol", ";"):
+                        take()
+                    group.attributes.setdefault(name, []).append(values)
+            else:
+                raise ValueError(f"unexpected token after {name}")
+
+    kind = take()
+    if take() != ("symbol", "("):
+        raise ValueError("no library group")
+    library = Group(kind, arguments())
+    if take() != ("symbol", "{"):
+        raise ValueError("no library body")
+    body(library)
+    if position != len(tokens):
+        raise ValueError("text after the library group")
+    return library
+
+
+def pins_of(group):
+    for child in group.groups:
+        if child.kind == "pin":
+            yield child
+        elif child.kind == "bus":
+            yield from pins_of(child)
+
+
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    index = 0
+    while index < len(axis) - 2 and point > axis[index + 1]:
+        index += 1
+    x0, x1 = axis[index], axis[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (point - x0) / (x1 - x0)
+
+
+def table_value(table, templates, point):
+    """Value of a Liberty table at the given variables, linear between and beyond the indices."""
+    template = templates.get(table.args[0]) if table.args else None
+    variables = []
+    for number in (1, 2):
+        variable = template.attributes.get(f"variable_{number}") if template else None
+        if variable is None:
+            break
+        index = table.attributes.get(f"index_{number}") or template.attributes.get(f"index_{number}")
+        variables.append((variable, [float(value) for value in index[0][0].split(",")]))
+    rows = [[float(value) for value in row.split(",")] for row in table.attributes["values"][0]]
+    if not variables:
+        return rows[0][0]
+    if len(variables) == 1:
+        name, axis = variables[0]
+        return interpolate(axis, rows[0], point[name])
+    (first, first_axis), (second, second_axis) = variables
+    column = [interpolate(second_axis, row, point[second]) for row in rows]
+    return interpolate(first_axis, column, point[first])
+
+
+def model_arcs(library):
+    cells = library.find("cell")
+    if len(cells) != 1:
+        raise ValueError(f"{len(cells)} cells in the model")
+    templates = {group.args[0]: group for group in library.find("lu_table_template")}
+    arcs = {}
+    for pin in pins_of(cells[0]):
+        name = pin.args[0]
+        capacitance = float(pin.attributes.get("capacitance", "0"))
+        for timing in pin.find("timing"):
+            kind = timing.attributes.get("timing_type")
+            clock = timing.attributes.get("related_pin")
+            if kind in ("setup_rising", "rising_edge"):
+                arcs.setdefault((name, kind, clock), []).append((timing, capacitance))
+    return arcs, templates, {pin.args[0]: pin.attributes.get("direction") for pin in pins_of(cells[0])}
+
+
+def model_constraints(text):
+    def number(pattern):
+        match = re.search(pattern, text, re.M)
+        if not match:
+            raise ValueError(f"the model constraints have no line matching {pattern}")
+        return float(match.group(1))
+    if re.search(r"^\s*(set_driving_cell|set_input_transition)", text, re.M):
+        raise ValueError("the model constraints set port slews, so the arcs can't be read at zero slew")
+    uncertainty = number(r"^set_clock_uncertainty -setup (\S+) \[all_clocks\]")
+    cell_derate = number(r"^set_timing_derate -late (\S+) -cell_delay\s*$")
+    net_derate = number(r"^set_timing_derate -late (\S+) -net_delay\s*$")
+    if cell_derate != net_derate:
+        raise ValueError("late cell and net derates differ")
+    return uncertainty, cell_derate, number(r"^set_load (\S+) \[all_outputs\]")
+
+
+def check_arcs(liberty_text, ports_file, model_sdc, corner, result, report):
+    try:
+        library = parse_liberty(liberty_text)
+        arcs, templates, _ = model_arcs(library)
+        uncertainty, derate, load = model_constraints(open(model_sdc).read())
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        result.fail(f"model not checked: {error}")
+        return
+    if not Path(ports_file).is_file():
+        result.fail(f"no flat port timing in {ports_file}")
+        return
+    rows = []
+    skipped = []
+    worst = {}
+    for line in open(ports_file):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            result.fail(f"{ports_file}: unparsed line {line.strip()}")
+            continue
+        port, direction, clock, period, budget, slack = fields
+        if budget == "none":
+            skipped.append(f"{port} ({clock}, no budget)")
+            continue
+        period, budget, slack = float(period), float(budget), float(slack)
+        # The model's setup value is the path to the register plus its setup time less the early capture
+        # latency, derated like the flat timing but without the clock uncertainty U, so T - U - B - S for a
+        # budget B and flat slack S. Its clock-to-output leaves the late derate to the top that reads it,
+        # so that value times (1 + derate) is T - U - B - S.
+        expected = period - uncertainty - budget - slack
+        kind = "setup_rising" if direction == "input" else "rising_edge"
+        found = arcs.get((port, kind, clock), [])
+        if kind == "rising_edge":
+            found = [arc for arc in found if "sdf_cond" not in arc[0].attributes]
+        if len(found) != 1:
+            result.fail(f"{port}: {len(found)} {kind} arcs to {clock} in the model, the flat timing has a path")
+            continue
+        timing, capacitance = found[0]
+        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+                 "input_net_transition": 0.0, "total_output_net_capacitance": load + capacitance}
+        names = ("rise_constraint", "fall_constraint") if kind == "setup_rising" else ("cell_rise", "cell_fall")
+        try:
+            value = max(table_value(table, templates, point) for table in timing.groups if table.kind in names)
+        except (ValueError, KeyError) as error:
+            result.fail(f"{port}: table not read: {error}")
+            continue
+        model = value if kind == "setup_rising" else value * derate
+        difference = model - expected
+        arc = "setup" if kind == "setup_rising" else "clock-to-output"
+        rows.append((port, arc, clock, budget, slack, expected, model, difference))
+        if arc not in worst or abs(difference) > abs(worst[arc][1]):
+            worst[arc] = (port, difference)
+        if abs(difference) > ARC_TOLERANCE_PS:
+            result.fail(f"{port} {arc}: model {model:.2f} ps, flat timing {expected:.2f} ps")
+    if not rows:
+        result.fail("no arc compared")
+    counts = {arc: sum(1 for row in rows if row[1] == arc) for arc in ("setup", "clock-to-output")}
+    summary = ", ".join(f"{arc} {counts[arc]} arcs, worst {worst[arc][1]:+.2f} ps at {worst[arc][0]}"
+                        for arc in counts if arc in worst)
+    result.note(f"{summary} (tolerance {ARC_TOLERANCE_PS} ps)")
+
+    report.append(f"corner {corner}")
+    report.append(f"  clock uncertainty {uncertainty:g} ps, late derate {derate:g}, output load {load:g} fF, "
+                  f"tolerance {ARC_TOLERANCE_PS:g} ps")
+    report.append(f"  {summary}")
+    report.append("")
+    report.append(f"  {'port':<18} {'arc':<16} {'clock':<11} {'budget':>9} {'slack':>9} {'flat':>9} "
+                  f"{'model':>9} {'diff':>7}")
+    for port, arc, clock, budget, slack, expected, model, difference in sorted(rows, key=lambda row: -abs(row[7])):
+        report.append(f"  {port:<18} {arc:<16} {clock:<11} {budget:9.2f} {slack:9.2f} {expected:9.2f} "
+                      f"{model:9.2f} {difference:+7.2f}")
+    if skipped:
+        report.append(f"  not compared: {', '.join(skipped)}")
+    report.append("")
+
+
+def check_liberty(liberty, facts_file, ports, session_ok, result):
+    if not session_ok:
+        result.fail(f"the timer did not read {liberty} back")
+    rows = read_facts(facts_file, result)
+    pins = {row[1]: row[2] for row in rows if row[0] == "pin"}
+    if rows and not pins:
+        result.fail("no pins read back")
+    for name, direction in ports.items():
+        if pins.get(name) != direction:
+            result.fail(f"port {name} ({direction}) is {pins.get(name, 'missing')} in the model")
+    result.note(f"{len(pins)} pins read back by the timer")
+
+
+# sessions
+
+def run_session(pnr, check, corner, reports, views, extra=None):
+    environment = dict(os.environ, VIEW_CHECK=check, VIEW_CORNER=corner, VIEWS_DIR=str(views),
+                       VIEW_REPORTS=str(reports))
+    environment.update(extra or {})
+    log = Path(reports) / f"readback_{check}_{corner}.log"
+    command = shlex.split(pnr) + ["flow/views_check.tcl"]
+    try:
+        with open(log, "w") as handle:
+            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
+                                  timeout=SESSION_TIMEOUT_S).returncode
+    except (OSError, subprocess.TimeoutExpired) as error:
+        with open(log, "a") as handle:
+            handle.write(f"\n{error}\n")
+        return False
+    return code == 0
+
+
+def session_result(name, ok, log):
+    result = Result(name)
+    if not ok:
+        tail = open(log).read().strip().splitlines()[-3:] if Path(log).is_file() else []
+        result.fail(f"read-back session failed, see {log}: {' | '.join(tail)}")
+    return result
+
+
+def check_all(args):
+    views = Path(args.views)
+    reports = views / "reports"
+    reports.mkdir(parents=True, exist_ok=True)
+    layout = read_def(args.def_file)
+    results = []
+    report = ["Liberty model arcs against the flat timing of the block", ""]
+
+    result = Result("gds")
+    check_gds(views / f"{DESIGN}.gds", layout, args.klayout_python, result, args.gds)
+    results.append(result)
+
+    design_ok = {corner: run_session(args.pnr, "design", corner, reports, views) for corner in args.corners}
+    facts = {}
+    for corner in args.corners:
+        result = session_result(f"netlist {corner}", design_ok[corner], reports / f"readback_design_{corner}.log")
+        facts[corner] = design_facts(reports / f"readback_design_{corner}.txt", result)
+        check_netlist(facts[corner], reports / "database.txt", result)
+        if corner == args.corners[0]:
+            result.note("equivalence with the RTL is proved by the layout equivalence step on the final netlist")
+            if Path(args.netlist).is_file() and sha256(views / f"{DESIGN}.v") == sha256(args.netlist):
+                result.note(f"identical to {args.netlist}")
+        results.append(result)
+    ports = facts[args.corners[0]]["ports"]
+
+    ok = run_session(args.pnr, "lef", args.corners[0], reports, views)
+    result = session_result("lef", ok, reports / f"readback_lef_{args.corners[0]}.log")
+    if not ports:
+        result.fail("no netlist ports read back")
+    check_lef(reports / "readback_lef.txt", layout, ports, result)
+    results.append(result)
+
+    for corner in args.corners:
+        log = reports / f"readback_design_{corner}.log"
+        result = session_result(f"spef {corner}", design_ok[corner], log)
+        check_spef(facts[corner], result)
+        results.append(result)
+
+        for mode in MODES:
+            result = session_result(f"sdc {mode} {corner}", design_ok[corner], log)
+            check_sdc(views / f"{DESIGN}_{mode}_{corner}.sdc", reports / f"slack_{mode}_{corner}_own.txt",
+                      reports / f"readback_slack_{mode}_{corner}.txt", result)
+            results.append(result)
+
+        liberty = views / f"{DESIGN}_{corner}.lib"
+        ok_liberty = run_session(args.pnr, "liberty", corner, reports, views)
+        result = Result(f"liberty {corner}")
+        check_liberty(liberty, reports / f"readback_liberty_{corner}.txt", ports, ok_liberty, result)
+        if liberty.is_file():
+            check_arcs(open(liberty).read(), reports / f"ports_{corner}.txt",
+                       reports / f"{DESIGN}_model_{corner}.sdc", corner, result, report)
+        else:
+            result.fail(f"missing {liberty}")
+        results.append(result)
+
+    (views / "timing_arcs.txt").write_text("\n".join(report) + "\n")
+    lines = []
+    for result in results:
+        lines += result.lines()
+    failed = [result.name for result in results if not result.passed]
+    lines.append(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    (views / "views_check.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return not failed
+
+
+# bad inputs, each of which must fail its check
+
+def self_test(args):
+    views = Path(args.views)
+    reports = views / "reports"
+    corner = args.corners[0]
+    layout = read_def(args.def_file)
+    ports = design_facts(reports / f"readback_design_{corner}.txt", Result("ports"))["ports"]
+    if not ports:
+        print(f"error: run the views check first; no ports in {reports}")
+        return False
+    scratch = Path(tempfile.mkdtemp(prefix="views_self_test_", dir="/tmp"))
+    bad_reports = scratch / "reports"
+    bad_reports.mkdir()
+    for mode in MODES:
+        shutil.copy(reports / f"slack_{mode}_{corner}_own.txt", bad_reports)
+    outcomes = []
+
+    def expect_failure(case, result):
+        outcomes.append((case, result))
+        state = "failed as expected" if not result.passed else "PASSED, so the check misses it"
+        reason = result.failures[0] if result.failures else ""
+        print(f"self-test {case}: {state}: {reason}")
+
+    # GDS with another top cell and outline
+    bad_gds = scratch / "other.gds"
+    code = ("import klayout.db as kdb, sys; layout = kdb.Layout(); layout.dbu = 0.001; "
+            "cell = layout.create_cell('other'); "
+            "cell.shapes(layout.layer(1, 0)).insert(kdb.Box(0, 0, 10000, 10000)); layout.write(sys.argv[1])")
+    subprocess.run([args.klayout_python, "-c", code, str(bad_gds)], check=False)
+    result = Result("gds")
+    check_gds(bad_gds, layout, args.klayout_python, result)
+    expect_failure("gds with another top cell", result)
+
+    # abstract with one signal pin moved along its edge
+    text = (views / f"{DESIGN}.lef").read_text()
+    match = re.search(r"(PIN (\w+)\n(?:(?!END).*\n)*?\s+RECT\s+)(\S+) (\S+) (\S+) (\S+)", text)
+    moved = f"{float(match.group(3)):.3f} {float(match.group(4)) + 0.864:.3f} {float(match.group(5)):.3f} {float(match.group(6)) + 0.864:.3f}"
+    bad_lef = scratch / "moved.lef"
+    bad_lef.write_text(text[:match.start(3)] + moved + text[match.end(6):])
+    ok = run_session(args.pnr, "lef", corner, bad_reports, views, {"VIEW_LEF": str(bad_lef)})
+    result = session_result("lef", ok, bad_reports / f"readback_lef_{corner}.log")
+    check_lef(bad_reports / "readback_lef.txt", layout, ports, result)
+    expect_failure(f"lef with pin {match.group(2)} moved by 0.864 um", result)
+
+    # Liberty model cut short
+    liberty_text = (views / f"{DESIGN}_{corner}.lib").read_text()
+    bad_liberty = scratch / "cut.lib"
+    bad_liberty.write_text(liberty_text[:len(liberty_text) * 3 // 5])
+    ok = run_session(args.pnr, "liberty", corner, bad_reports, views, {"VIEW_LIBERTY": str(bad_liberty)})
+    result = Result("liberty")
+    check_liberty(bad_liberty, bad_reports / f"readback_liberty_{corner}.txt", ports, ok, result)
+    check_arcs(bad_liberty.read_text(), reports / f"ports_{corner}.txt",
+               reports / f"{DESIGN}_model_{corner}.sdc", corner, result, [])
+    expect_failure("liberty cut short", result)
+
+    # Liberty model with one setup arc 10 ps larger, for rising and falling data
+    port = next(line.split()[0] for line in open(reports / f"ports_{corner}.txt")
+                if not line.startswith("#") and line.split()[1] == "input" and line.split()[4] != "none")
+    position = liberty_text.index("setup_rising", liberty_text.index(f'pin("{port}")'))
+    changed = liberty_text
+    for _ in range(2):
+        value = re.compile(r'values\("(-?[\d.]+)').search(changed, position)
+        changed = changed[:value.start(1)] + f"{float(value.group(1)) + 10:.2f}" + changed[value.end(1):]
+        position = value.end()
+    result = Result("liberty arcs")
+    check_arcs(changed, reports / f"ports_{corner}.txt", reports / f"{DESIGN}_model_{corner}.sdc", corner,
+               result, [])
+    expect_failure(f"liberty with the setup arc of {port} 10 ps larger", result)
+
+    # parasitics without one net that has loads
+    spef_text = (views / f"{DESIGN}_{corner}.spef").read_text()
+    net = re.compile(r"^\*D_NET .*?^\*END\n", re.M | re.S)
+    for match in net.finditer(spef_text):
+        if len(re.findall(r"^\*[IP] ", match.group(0), re.M)) >= 2:
+            break
+    bad_spef = scratch / "less.spef"
+    bad_spef.write_text(spef_text[:match.start()] + spef_text[match.end():])
+    del spef_text
+    ok = run_session(args.pnr, "design", corner, bad_reports, views, {"VIEW_SPEF": str(bad_spef)})
+    result = session_result("spef", ok, bad_reports / f"readback_design_{corner}.log")
+    check_spef(design_facts(bad_reports / f"readback_design_{corner}.txt", result), result)
+    expect_failure(f"spef without the first net that has a load ({match.group(0).split()[1]})", result)
+    bad_spef.unlink()
+
+    # netlist without one filler
+    netlist_text = (views / f"{DESIGN}.v").read_text()
+    filler = re.search(r"^\s*(?:FILLER|DECAP)\w* (\S+) \(\);\n", netlist_text, re.M)
+    bad_netlist = scratch / "less.v"
+    bad_netlist.write_text(netlist_text[:filler.start()] + netlist_text[filler.end():])
+    del netlist_text
+    ok = run_session(args.pnr, "design", corner, bad_reports, views, {"VIEW_NETLIST": str(bad_netlist)})
+    result = session_result("netlist", ok, bad_reports / f"readback_design_{corner}.log")
+    check_netlist(design_facts(bad_reports / f"readback_design_{corner}.txt", result), reports / "database.txt", result)
+    expect_failure(f"netlist without {filler.group(1)}", result)
+    bad_netlist.unlink()
+
+    # constraints with one budget 5 ps larger, and with the helper left in
+    sdc_text = (views / f"{DESIGN}_func_{corner}.sdc").read_text()
+    budget = re.search(r"^set_input_delay -clock \S+ -max (\S+)", sdc_text, re.M)
+    bad_sdc = scratch / "budget.sdc"
+    bad_sdc.write_text(sdc_text[:budget.start(1)] + f"{float(budget.group(1)) + 5:.3f}" + sdc_text[budget.end(1):])
+    ok = run_session(args.pnr, "design", corner, bad_reports, views, {"VIEW_SDC_FUNC": str(bad_sdc)})
+    result = session_result("sdc", ok, bad_reports / f"readback_design_{corner}.log")
+    check_sdc(bad_sdc, reports / f"slack_func_{corner}_own.txt", bad_reports / f"readback_slack_func_{corner}.txt", result)
+    expect_failure("sdc with one input budget 5 ps larger", result)
+
+    helper_sdc = scratch / "helper.sdc"
+    helper_sdc.write_text(sdc_text.replace("set_propagated_clock [all_clocks]", "source /opt/signoff/sdc.tcl", 1))
+    result = Result("sdc")
+    check_sdc(helper_sdc, reports / f"slack_func_{corner}_own.txt", reports / f"readback_slack_func_{corner}.txt", result)
+    expect_failure("sdc that sources the helper", result)
+
+    shutil.rmtree(scratch)
+    missed = [case for case, result in outcomes if result.passed]
+    print(f"{len(outcomes) - len(missed)} passed, {len(missed)} failed")
+    return not missed
+
+
+def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "gds-facts":
+        print(json.dumps(gds_facts(sys.argv[2])))
+        return
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", default="build/views")
+    parser.add_argument("--def", dest="def_file", default="build/pnr/final.def", help="the routed layout")
+    parser.add_argument("--gds", default="build/pnr/final.gds", help="the GDS that the view copies")
+    parser.add_argument("--netlist", default="build/pnr/final.v", help="the netlist that equivalence proves")
+    parser.add_argument("--pnr", required=True, help="command that runs a layout script")
+    parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE", ""))
+    parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--self-test", action="store_true", help="show each check failing on a bad input")
+    args = parser.parse_args()
+    passed = self_test(args) if args.self_test else check_all(args)
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
