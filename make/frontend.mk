@@ -112,3 +112,18 @@ views-self-test: $(VIEW_CHECKED)
 	THREADS=$(VIEW_THREADS) $(PYTHON) scripts/check_views.py --self-test --views $(VIEWS_DIR) \
 	  --def $(PNR_DIR)/final.def --pnr "$(PNR)" --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS)
 	$(PYTHON) scripts/cell_report.py --self-test --lib-dir $(LIB_DIR)
+
+# worst paths by class and the SRAM timing of a whole sign-off run, setup at SS and hold at FF
+SIGNOFF_RUN ?= build/signoff/illite_gpm
+PATHS_DIR ?= build/paths
+PATHS_THREADS ?= 2
+
+.PHONY: paths
+paths:
+	@mkdir -p $(PATHS_DIR)
+	for corner in SS FF; do \
+	  PATHS_RUN=$(SIGNOFF_RUN) PATHS_CORNER=$$corner PATHS_OUT=$(PATHS_DIR)/$$corner \
+	    $(PNR_PYTHON) -threads $(PATHS_THREADS) scripts/worst_paths.tcl > $(PATHS_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(PATHS_DIR)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/path_classes.py --slow $(PATHS_DIR)/SS --fast $(PATHS_DIR)/FF --output $(PATHS_DIR)/worst_paths.rst
