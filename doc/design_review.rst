@@ -1,15 +1,17 @@
 Design review
 =============
 
-The plan of Illite-GPM was reviewed before design work by reviewers who had
-only the requirements and the plan. They worked concrete cases through it and
-reported only faults that they could show with a failing case. Findings R1 to
-R12 come from that review. A second review of the same kind added cases S1 to
-S6. Every finding was fixed in the plan or settled in the specification, and no
-requirement was eased.
+Findings R1 to R12 and S1 to S6 are failing cases that were worked against the
+architecture of Illite-GPM before design work. Each one was fixed in the
+architecture or settled in the specification, and no requirement was eased.
+The table gives each case with its fix and the run or figure that covers it.
 
-Testbench runs are named by their ``+test`` argument and layout runs by stage.
-Coverage marked planned has not been run yet.
+Testbench runs are named by their ``+test`` argument. Every bench run named
+below passes in sign-off record 24, on the RTL and, in the gate-level
+simulation of the same record, on the synthesized and the routed netlist.
+Layout figures come from layout run 23 and sign-off record 24. Each bench entry
+was checked against the sequence of that run in ``tb/illite_gpm_tb.sv`` and says
+what the run does.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,10 @@ Coverage marked planned has not been run yet.
      - The throughput figures assume the reconstruction is offered no later
        than the predictions. The dependent-chain period is derived in the
        specification as a figure, not a target.
-     - ``+test=workload`` (cycles per CU), ``+test=chain`` (period), planned
+     - ``+test=workload`` measures 8.00 cycles per CU over 256 8x8 CUs and
+       32.00 over 24 32x32 CUs. ``+test=chain`` offers each reconstruction
+       at the previous result (T = 0) and measures 34.00 cycles per 8x8 CU
+       on average and 34 at worst, against the bound of 37. Both pass.
    * - R2
      - With each mode's weights starting on a word boundary, an 8x16 CU needs
        8 words in 12 cycles but gets 6, and so does every shape with an odd
@@ -37,7 +42,8 @@ Coverage marked planned has not been run yet.
      - Weights are stored shape by shape with the lane's modes back to back,
        (W+H)/4 words a shape and 240 words a SRAM, read once every two
        cycles.
-     - ``+test=shapes`` (all 16 shapes, cycles per CU), planned
+     - ``+test=shapes`` runs six CUs of each of the 16 shapes back to back
+       and measures N cycles per CU for every shape, 12 for 8x16. Pass.
    * - R3
      - Weight writes checked against core state two synchronizers old get
        OKAY while a CU that has just started reads the same SRAM, and its
@@ -45,7 +51,11 @@ Coverage marked planned has not been run yet.
      - serious
      - The core decides every weight access with its own ENABLE and CU state,
        holds off CU starts while serving it and answers accept or reject.
-     - ``+test=weight_race``, planned
+     - ``+test=weight_race`` clears ENABLE, commits weights and sets it
+       again in 36 windows while CUs start, expects ERROR for commits made
+       with ENABLE 1, and checks each of the 151 results against the model
+       with weights no older than those committed before its CU was offered.
+       Pass.
    * - R4
      - A reset used only synchronously leaves the stream ready outputs,
        ``split_valid`` and ``ahb_hreadyout`` at their old values for three
@@ -55,7 +65,10 @@ Coverage marked planned has not been run yet.
      - Reset synchronizers that assert at once, port flops reset
        asynchronously from them, and an AHB front end reset by the pin that
        accepts the first transfer.
-     - ``+test=resets``, planned
+     - ``+test=resets`` checks the ready outputs and ``split_valid`` low
+       2 ps after ``core_rst_n`` falls and ``ahb_hreadyout`` high 2 ps after
+       ``fabric_rst_n`` falls, and posts a register write during a fabric
+       reset that must take effect as the first transfer after it. Pass.
    * - R5
      - Read pointers driven by the descriptor's size hang the rings when the
        descriptor is too large, shift every later CU when it is too small, and
@@ -63,7 +76,10 @@ Coverage marked planned has not been run yet.
      - serious
      - Each ring moves past its own stored last beat. A size mismatch sets the
        result's error bit and STATUS.MISMATCH. A CU is cut at 16 beats.
-     - ``+test=malformed``, planned
+     - ``+test=malformed`` sends descriptors larger and smaller than their
+       streams, unequal counts, a missing ``_last`` for 40 beats and cut
+       CUs, each followed by good CUs whose results are checked, and reads
+       STATUS.MISMATCH after each. Pass.
    * - R6
      - Flops behind lane clock gates miss the reset because the gates stay
        closed, so stale flags after power-up or scan give phantom results and
@@ -71,8 +87,12 @@ Coverage marked planned has not been run yet.
      - serious
      - Every clock-gate enable is forced on during reset, and the minimum
        reset length counts the gated stages.
-     - ``+test=resets`` from a random start state, four-state reset
-       simulation, planned
+     - Every bench run starts with random inputs for 12 to 40 cycles before
+       the first reset. The gate-level simulation of record 24 passes all
+       eleven runs from three random initial states and from all ones. The
+       four-state reset simulation of ``make check-reset``, run with the
+       own checks of layout run 23, finds no unknown control output in the
+       RTL or the synthesized netlist. All pass.
    * - R7
      - Three 23-bit compare-exchange layers a cycle need about 750 ps at SS,
        and a six-layer merge recurrence makes an 8x8 CU rank in 12 cycles,
@@ -80,9 +100,12 @@ Coverage marked planned has not been run yet.
      - serious
      - The rank unit takes two layers a cycle with no recurrence, a depth-9
        sort per group, pairwise merges and a final merge keeping 32. The
-       latency is 20 of 21 cycles.
-     - Placement and routing timing at SS on the rank paths, RTL latency
-       assertion, ``+test=chain`` (latency at the ports), planned
+       schedule's latency is 20 cycles against the bound of 21.
+     - Sign-off timing at SS gives the rank paths +26.4 ps of setup slack
+       (worst path +21.2 ps, in a lane). The RTL assertion on the latency
+       bound of 21 holds in every bench run, and ``+test=chain`` checks each
+       result against the latency bound at the ports. No run measures the
+       latency itself. Pass.
    * - R8
      - With read priority on single-port macros, a writer to the bank being
        read waits for the whole CU, so a 64x64 and 8x8 pair takes 80 cycles,
@@ -90,28 +113,34 @@ Coverage marked planned has not been run yet.
      - minor
      - The two macros of a bank are interleaved on the beat address's lowest
        bit, so a writer gets every other cycle.
-     - ``+test=mixed``, planned
+     - ``+test=mixed`` runs 24 pairs of a 64x64 and an 8x8 CU and measures
+       72.00 cycles a pair. Pass.
    * - R9
      - Two CTUs of 8x8 CUs were promised, but 513 waiting CUs need 1026 beats
        against 1024.
      - minor
      - The capacity is stated as 1024 beats a ring, with the ready falling
        when the bank for the next beat is full.
-     - ``+test=full``, planned
+     - ``+test=full`` fills each ring with 8x8 and with 64x64 CUs and
+       measures 1026 beats accepted before the ready stays low (1024 to
+       1028 allowed), and 8 descriptors queued. Pass.
    * - R10
      - A LANES value from 9 to 15 gives some lanes 5 or 6 modes, which need
        more than 256 weight words, so 20 to 24 weight SRAMs.
      - minor
      - LANES is 8 or 16.
-     - Synthesis at 16 lanes with the cell count recorded, elaboration at 8,
-       planned
+     - Synthesis at 16 lanes gives 84,180 cells and 18,743 registers
+       (netlist 4). Elaboration and simulation of the RTL at 8 lanes are
+       not run. Only the reference model's 8-lane weight mapping is tested
+       (``tests/test_model.py``).
    * - R11
      - A descriptor queue in the west strip, 345 um from its east port,
        misses the 355 ps port budget by 70 to 155 ps.
      - minor
      - The descriptor queue and the sequencer sit in the east strip beside the
        port.
-     - Placement timing of the ``desc_*`` ports at SS, planned
+     - Sign-off timing at SS gives the ``desc_*`` inputs +32.2 ps and
+       ``desc_ready`` +147.8 ps of slack. Pass.
    * - R12
      - A byte write to an upper half commits inactive byte lanes, and an upper
        half after a rejected lower half commits the previous word's lower
@@ -119,7 +148,11 @@ Coverage marked planned has not been run yet.
      - minor
      - Only 32-bit accesses are legal, and an upper half commits only with
        the same word's lower half held. Anything else gets ERROR.
-     - ``+test=ahb``, planned
+     - ``+test=ahb`` sends every illegal size and alignment (ERROR, nothing
+       changes), narrow and misaligned writes between the halves of a word
+       (ERROR, the held lower half still commits), and upper halves for a
+       word other than the held one (ERROR). Pass. A rejected lower half
+       followed by its own upper half is not run as such.
    * - S1
      - A core reset during a waiting weight write forces ``ahb_hreadyout``
        high, so the access ends OKAY although the word was never written.
@@ -127,8 +160,9 @@ Coverage marked planned has not been run yet.
      - Only ``fabric_rst_n`` forces ``ahb_hreadyout`` high. The slave sees
        the core reset through a synchronizer and ends the access with the
        two-cycle ERROR response.
-     - ``+test=resets`` (core reset during a commit, word read back),
-       planned
+     - ``+test=resets`` asserts a core reset in each of 26 fabric cycles
+       of a commit, reads the word back, and requires the new value after an
+       OKAY and the old or new value after an ERROR. Pass.
    * - S2
      - After a core reset in mid-traffic, sources that simply resume pair
        prediction 21 with reconstruction 13 and descriptor 15, all of equal
@@ -137,7 +171,11 @@ Coverage marked planned has not been run yet.
      - No fix in hardware, because ``_last`` carries no CU identity. The
        interface requires the sources and the result consumer to restart with
        a core reset, so the first inputs after it belong to one CU.
-     - ``+test=resets`` (mid-traffic, sources restarted), planned
+     - ``+test=resets`` asserts 64 core resets at offsets of 0 to 63 cycles
+       into traffic, restarts the sources and the consumer, offers a new
+       batch from inside the reset, and checks every later result. Pass.
+       Sources that resume without restarting break the interface's rule
+       and are not run.
    * - S3
      - A fabric reset just after a commit's request clears the held address
        and data while the core still sees the request, and it writes a
@@ -146,8 +184,10 @@ Coverage marked planned has not been run yet.
      - Handshake payload registers are not reset and are held until the
        other side's synchronizer has drained. The minimum reset lengths
        include that time.
-     - ``+test=resets`` (each reset in every cycle of a weight handshake),
-       clock-domain crossing check at sign-off, planned
+     - ``+test=resets`` asserts a fabric reset in each of 26 fabric cycles
+       of a commit and both resets at six offsets, and requires the old or
+       new word. The sign-off crossing check finds 185 crossings, all with a
+       listed scheme. Both pass.
    * - S4
      - Port delays timed from the clock pin ignore the neighbours' insertion
        delay, so a 500 ps input path passes here and fails in the decoder,
@@ -156,8 +196,9 @@ Coverage marked planned has not been run yet.
      - Port delays count from the mean clock arrival at the registers, which
        models the neighbours on the shared trunk, and port registers are held
        within 30 ps of that mean.
-     - Clock tree and sign-off timing of every port, port register skew,
-       planned
+     - Sign-off timing of every port at SS, TT and FF against budgets placed
+       at the mean register arrival passes. The 886 ``core_clk`` port
+       registers lie within 11.0 ps of the mean at every corner.
    * - S5
      - A 64x64 CU with 17 prediction beats is cut to 16, so the stored counts
        agree and the result carries error 0 while a beat-counting model
@@ -165,7 +206,9 @@ Coverage marked planned has not been run yet.
      - serious
      - A cut flag is stored with the 16th beat, and a cut always sets the
        error bit and STATUS.MISMATCH.
-     - ``+test=malformed``, planned
+     - ``+test=malformed`` sends a 64x64 descriptor with 17 prediction and
+       16 reconstruction beats and expects error 1 and STATUS.MISMATCH. The
+       result carries error 1. Pass.
    * - S6
      - Lower half of word A, lower half of word B, upper half of word A can
        commit A's upper half with B's lower half.
@@ -173,11 +216,16 @@ Coverage marked planned has not been run yet.
      - Only the most recently accepted lower half is held, with its word
        address. An upper half for any other word gets ERROR and changes
        nothing.
-     - ``+test=ahb``, planned
+     - ``+test=ahb`` writes the lower halves of two words, then the upper
+       half of the first (ERROR) and of the second (OKAY), and reads both
+       back. Pass.
 
 Two budgets were found tight without a failing case. Insertion delay across the
-360 um outline was estimated at 363 to 405 ps with OCV, so the trunk uses LVT or
-SLVT clock cells on M6 and M7 with a flat lane subtree, and the first clock tree
-measures it. The lane field draws 3.5 to 4 W/mm2, so the power grid has dense
-feed points and M9 straps at about 10 um there, to be confirmed by the first IR
-run.
+360 um outline was estimated at 363 to 405 ps with OCV, so the clock tree uses
+SLVT buffers. On layout run 23 it measures 172.6 to 290.6 ps at SS with OCV
+(``make check-insertion``), against 380 ps. The lane field was estimated at 3.5
+to 4 W/mm2, so the power grid has feed points every 20 um there and M9 straps
+10.8 um apart. The first static drop analysis, on layout run 15, failed at 5.55%
+on VDD and 4.39% on VSS in the M5 to M7 levels. The denser lower grid of layout
+run 17 brought it to 1.69% and 2.05% (sign-off record 19), and on layout run 23
+the drop is 1.65% on VDD and 1.70% on VSS against 3% (sign-off record 24).

@@ -151,8 +151,8 @@ Ports
      - in
      - 16
      -
-     - Scan chain inputs. They are connected by the layout flow and are
-       unread in the RTL.
+     - Scan chain inputs. They are unread in the RTL, and the layout flow
+       stitches one chain to each of them.
    * - ``scan_out[15:0]``
      - out
      - 16
@@ -461,7 +461,9 @@ template beat for each group of LANES modes. CUs are processed back to back, so
 when the inputs keep up and ``split_ready`` stays high a result leaves every N
 cycles. With 16 lanes an 8x8 CU takes 8 cycles and a 32x32 CU 32. The inputs
 keep up when each CU's descriptor and reconstruction template are offered no
-later than its predictions.
+later than its predictions. The bench runs of sign-off record 24 measured
+8.00 cycles per 8x8 CU and 32.00 per 32x32 CU with 16 lanes, N cycles for every
+shape, and 72 cycles for each pair of a 64x64 and an 8x8 CU.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +500,8 @@ already waiting. With the result of CU n transferred at edge A and the first
 reconstruction beat of CU n+1 valid T cycles after that edge, the result of
 CU n+1 is transferred at most B + T + S + N + L cycles after A. For 8x8 CUs this
 period is at most 37 + T cycles with 16 lanes and 45 + T with 8 lanes. It is a
-property of the dependency, not a throughput target.
+property of the dependency, not a throughput target. With 16 lanes and T = 0
+the chain run of sign-off record 24 measured 34 cycles for every CU.
 
 Buffering
 ---------
@@ -521,9 +524,10 @@ Buffering
 
 A stream's ready stays low while the bank that its next beat goes to is full.
 With no CU starting, a stream of 8x8 CUs is therefore accepted for at least 1024
-and at most 1028 beats before its ready stays low. A CU starts only when the
-output queue has room for it together with every CU already in flight, so a low
-``split_ready`` stops new CUs and never drops a result.
+and at most 1028 beats before its ready stays low (1026 in the full run of
+sign-off record 24). A CU starts only when the output queue has room for it
+together with every CU already in flight, so a low ``split_ready`` stops new CUs
+and never drops a result.
 
 Malformed input
 ---------------

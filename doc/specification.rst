@@ -29,51 +29,61 @@ named by the descriptor.
    * - Unit
      - Modules
      - Function
-     - Instances (planned)
+     - Registers
    * - Ingress
      - ``gpm_ingress`` (two)
      - Two-entry skid buffer per stream, CU beat count, 16-beat cut
-     - 3,000
+     - 636
    * - Descriptor queue
      - ``gpm_desc_queue``
      - 8-entry FIFO beside its east-edge port
-     - 600
+     - 156
    * - Template store
      - ``gpm_template_store``
      - 12 SRAM wrappers, write and read ports, bank select, read register
-     - 3,000
+     - 481
    * - Sequencer
      - ``gpm_sequencer``
      - CU start, template and weight read issue, length discovery, retire
-     - 1,000
+     - 94
    * - Broadcast
      - ``gpm_broadcast``
      - Two register stages fanning the 304-bit beat out to two lane channels
-     - 2,500
+     - 1,403
    * - Lanes
-     - ``gpm_lane`` (LANES)
+     - ``gpm_lane_field``, ``gpm_lane`` (LANES)
      - Weight SRAM, 8 blend units, absolute difference, adder tree,
-       accumulator
-     - 55,000
+       accumulator, weight access port
+     - 8,280
    * - Rank
      - ``gpm_rank``
      - Sort of each group of 16, merges, final merge keeping 32
-     - 21,000
+     - 7,208
    * - Select and output
      - ``gpm_select``
      - Entry selection, result format, 4-entry output queue
-     - 1,500
+     - 136
    * - Configuration
      - ``gpm_ahb_slave``, ``gpm_weight_bridge_fabric``,
        ``gpm_weight_bridge_core``
      - AHB-Lite slave, registers, weight access across the clock domains
-     - 2,000
+     - 345
 
-The instance counts are planning estimates. The total of about 88,000 with 16
-lanes is replaced by the count of the first synthesis. LANES is set to 16 or 8,
-whichever comes nearer the required 80,000 instances. The sign-off machine
-takes about 110,000 cells in one level, so a first synthesis above 100,000 makes
-the lane field a hardened partition.
+The register counts are those of netlist 4, the netlist of the frozen RTL, read
+from the register clock pins that the sign-off timing lists (layout run 23,
+sign-off record 24). The two reset synchronizers add four more, for 18,743 in
+all. Each lane holds 510 registers, and the lane field 120 of its own for the
+weight access port, the weight read selects and the group tags.
+
+The first estimate gave 88,000 instances with 16 lanes, and LANES was to be 16
+or 8, whichever came nearer the required 80,000. A first synthesis above 100,000 would
+have made the lane field a hardened partition, because the sign-off machine
+takes about 110,000 cells in one level. Synthesis of netlist 4 gives 84,180
+cells (84,152 standard cells and the 28 SRAMs), 18,743 registers and 40,017 um2,
+so LANES is 16 and the block is one flat level. The synthesized netlist is flat,
+so only registers are counted per unit. After placement, clock tree and repair,
+layout run 23 holds 102,008 standard cells besides the SRAMs, with 10,337 tap
+cells and 137,810 fill and decap cells.
 
 Cycle schedule
 --------------
@@ -136,9 +146,11 @@ below is for the last beat of a CU's last mode pass, which sets the latency.
      -
      - Reserve
 
-The planned latency is therefore 20 cycles against the bound of 21. An RTL
-assertion checks the bound. Every cycle added here also lengthens the dependent
-chain period.
+The schedule gives a latency of 20 cycles, and the bound is 21. An RTL
+assertion checks the bound in every simulation, and a bench run fails on a
+failed assertion, so all eleven bench runs of sign-off record 24 held it. No
+bench run measures the latency itself. Every cycle added here also lengthens
+the dependent chain period.
 
 Template store
 --------------
@@ -170,10 +182,13 @@ bank, and the reconstruction ring has its own. A read and a write never reach
 one macro in the same cycle. The read wins and the stream waits. Because the
 sequencer alternates between the two macros of a bank, a writer to the bank
 being read still gets every other cycle, so a repeating mix of one 64x64 and one
-8x8 CU takes 64 + 8 = 72 cycles a pair with 16 lanes.
+8x8 CU takes 64 + 8 = 72 cycles a pair with 16 lanes. The mixed run of
+sign-off record 24 measured 72.00 cycles a pair.
 
-The capacity of 1024 beats holds two CTUs of 8x8 CUs (512 beats each). The
-fakeram model drives unknown read data when chip enable is low at an edge, so
+The capacity of 1024 beats holds two CTUs of 8x8 CUs (512 beats each). With the
+ingress buffers a stream is accepted for 1024 to 1028 beats before its ready
+stays low, and the full run of sign-off record 24 measured 1026 on each ring.
+The fakeram model drives unknown read data when chip enable is low at an edge, so
 read data is registered at the edge right after the read.
 
 Weight store
@@ -245,9 +260,10 @@ saturation then clamps the sum with 512 to 0 and 1023.
 Rank and select
 ---------------
 
-A compare-exchange element on the 23-bit key {cost, mode} takes about 250 ps at
-the slow corner, so each stage holds two layers. Equal costs resolve to the
-lower mode through the key, whatever the arrival order.
+A compare-exchange element on the 23-bit key {cost, mode} was estimated at
+250 ps at the slow corner, so each stage holds two layers. The rank paths close
+with a setup slack of +26.4 ps at SS (layout run 23, sign-off record 24). Equal
+costs resolve to the lower mode through the key, whatever the arrival order.
 
 Each group of 16 costs (one per lane with 16 lanes, two lane passes with 8) is
 sorted by a 16-input network of depth 9 and 61 elements. The first layer shares
@@ -327,7 +343,9 @@ Every crossing path is constrained by ``set_max_delay`` of one core period
 (709 ps, ignoring clock latency) with its hold check removed. The bound keeps
 each payload ahead of its level. The receiver uses a payload no earlier than
 two of its own edges after the level reached its first synchronizer stage, at
-least 1.42 ns after launch, while the payload arrives within 709 ps.
+least 1.42 ns after launch, while the payload arrives within 709 ps. The
+crossing check of sign-off record 24 finds 185 crossing paths, and every one of
+them belongs to a scheme of the table.
 
 The same bound orders register writes against weight accesses. A write of
 CTRL.ENABLE takes effect at the edge that ends its data phase, and a commit or
@@ -341,7 +359,9 @@ read then ends about 24 ns (10 fabric cycles) after its address phase: 2.5 ns to
 the request, 2.84 ns through the core synchronizer, 5.67 ns for the access,
 8.21 ns through the fabric synchronizer and two fabric cycles for the response.
 A request that must wait for the previous acknowledge to drain adds about
-5 fabric cycles. Both stay within the interface's bound of 24 fabric cycles.
+5 fabric cycles. Both stay within the interface's bound of 24 fabric cycles,
+which the ahb, cases and resets runs of the bench hold every accepted access to.
+All three pass in sign-off record 24.
 
 The source flop of the MISMATCH toggle synchronizer must not be cleared by the
 core reset, because a toggle from 1 to 0 would reach the fabric side as an
@@ -430,7 +450,11 @@ The longer chain needs 14.93 ns, which is 5.97 fabric cycles or 21.1 core
 cycles. With a margin of about one fabric cycle, each reset pin is held low for
 at least 7 ``fabric_clk`` cycles (17.5 ns) and at least 25 ``core_clk`` cycles
 (17.7 ns), with both clocks running. The same figures cover both resets
-together, in either order.
+together, in either order. The bench holds its resets for these minimums, and
+the resets run passes in sign-off record 24. The four-state reset simulation of
+``make check-reset``, run with the own checks of layout run 23, holds the core
+reset for 17.725 ns and finds no unknown control output afterwards, in the RTL
+and in the synthesized netlist.
 
 Scan
 ----
@@ -446,6 +470,13 @@ flops and the asynchronous-reset port flops have no scan twin in the library
 and stay off the chains. The clock gates take ``scan_en`` on their test enable.
 In the shift mode both clocks run at 10 ns with ``scan_en`` at 1.
 
+Layout run 23 stitched 18,730 flops. Chains 0 to 14 hold 1,236 or 1,237 flops
+each and chain 15 holds 183. The 13 flops left off the chains are the four
+reset synchronizer flops, the four core port flops and the five flops of the AHB
+front end. The scan shift simulation (``make check-scan``) passes on every chain
+of layout run 23, and the shift mode closes with +6.32 ns of setup slack at SS
+(sign-off record 24).
+
 Floorplan
 ---------
 
@@ -456,17 +487,23 @@ The core is a rectangle near 2:1, sized so that standard cells and macros fill
 
    A_cells = A_synthesis + N_flops x (A_scan_flop - A_flop)
    A_core  = (A_cells + A_macros) / 0.62
-   width   = sqrt(2 x A_core),  height = width / 2
+   height  = sqrt(A_core / 2), rounded up to 2.16 um
+   width   = A_core / height, rounded to 0.432 um
 
 The scan flop ``SDFHx1`` has 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1``,
 so each flop grows by 25%. The macros take 12 x 16.72 x 84 um plus
-16 x 16.72 x 42 um, 28,090 um2 in all. At the planned 88,000 instances and an
-estimated 0.135 um2 a cell the cells take about 11,900 um2, which gives a core
-of about 64,500 um2, or 360 um by 180 um. This figure is a planning estimate.
-The first synthesis sets the real one, and the floorplan check holds the
-utilization to 62 +/- 2% and the aspect ratio between 1.8 and 2.2.
+16 x 16.72 x 42 um, 28,090 um2 in all. The first estimate was 88,000 instances
+at 0.135 um2 a cell, 11,900 um2 of cells and a core of 64,500 um2 (360 um by
+180 um). At the floorplan of layout run 23, netlist 4 has 12,498.3 um2 of cells
+and 1,365.4 um2 of scan growth for 18,730 flops. The core comes out at
+364.176 um by 185.760 um (67,649 um2), with an aspect ratio of 1.96 and 62.0%
+utilization, and the die adds a margin of 2.16 um on every side
+(368.496 um by 190.080 um). The floorplan check holds the utilization to
+62 +/- 2% and the aspect ratio between 1.8 and 2.2. After placement, clock tree
+and repair the standard cells, tap cells and SRAMs take 43,936 um2, 64.9% of the
+core (layout run 23, sign-off record 24).
 
-.. list-table:: Regions, west to east
+.. list-table:: Regions, west to east (layout run 23)
    :header-rows: 1
    :widths: 18 14 68
 
@@ -474,120 +511,214 @@ utilization to 62 +/- 2% and the aspect ratio between 1.8 and 2.2.
      - Width
      - Contents
    * - Ingress strip
-     - 15 um
+     - 15.12 um
      - Stream input registers and skid buffers beside the west pins
    * - Template store
-     - 145 um
-     - 12 ``fakeram_256x128`` in six columns of two (north and south), 100 um
-       of macros and three channels of about 15 um that hold the write and
-       read logic
+     - 148.92 um
+     - 12 ``fakeram_256x128`` in six columns of two (north and south),
+       100.32 um of macros and three channels of 16.2 um that hold the write
+       and read logic
    * - Lane field
-     - 150 um
-     - 16 ``fakeram_256x64`` in four columns of four, 67 um of macros and two
-       channels of about 40 um, each holding the logic of the eight lanes
+     - 150.04 um
+     - 16 ``fakeram_256x64`` in four columns of four, 66.88 um of macros and
+       two channels of 41.58 um, each holding the logic of the eight lanes
        beside it and the second broadcast stage
    * - East strip
-     - 50 um
+     - 50.10 um
      - Rank, select, output queue, descriptor queue, sequencer,
        configuration and the crossings
 
 The macros keep N or FN orientation, so that their M4 pins, all on one side,
 are reached on track. Columns are mirrored in pairs so that the pins face the
 channel between them. In each column the macros are stacked from the north and
-south core edges. The 12 um left between the two halves of a column is blocked
-for standard cells, because rows that short get no well taps, and carries
-routing.
+south core edges, and the two halves stand 17.76 um apart in the store and
+16.61 um apart in the lane field. That band runs across the whole core as the
+middle row of cells and carries the template buses to the lanes. Soft placement
+blockages 4.32 um deep keep the placer from packing the channel mouths on the
+middle row. Every macro has a halo of 1.08 um on each side that does not abut
+another macro or the core edge. Stacked weight SRAMs stand 0.576 um apart,
+because the upper one's lowest pin lies too near the lower one's metal to be
+reached otherwise.
 
-.. list-table:: Pins
+.. list-table:: Pins (layout run 23)
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 14 48 24 14
 
    * - Edge
      - Ports
+     - Layers
      - Count
    * - West
      - ``pred_*``, ``recon_*``
+     - M4, M6
      - 342
    * - East
      - ``desc_*``, ``split_*``, ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
+     - M4, M6
      - 167
    * - North (middle)
      - ``core_clk``, ``core_rst_n``
+     - M7
      - 2
    * - South
      - ``scan_*``
+     - M5, M7
      - 33
 
-Signals route on M1 to M7. The supply uses M1 and M2 rails, straps over the
+Signals route on M2 to M7. The supply uses M1 and M2 rails, straps over the
 SRAMs that reach their M4 supply pins, and main straps on M8 and M9. Between
 the rails and the main straps a mesh of M5, M6 and M7 straps carries the
-current down: per net, M5 and M7 straps every 5.4 um, M6 straps every 10.8 um,
-and M5 straps every 2.16 um over the SRAMs. A cell row draws its current
-through single-cut via stacks from the rails to M5, and the two-cut V5 arrays
-at each M5 and M6 crossing are the narrowest point above them, so the M5 and
-M7 pitches set how much current each crossing carries. M6, the busiest signal
-layer, keeps the wider pitch, and M8, which carries no signal, is as dense as
-M9. The block's
-supply pins are on M9, and the decoder top feeds them at discrete points on M9,
-never along whole straps. The M9 straps were planned at about 10 um over the
-lane field, where the planned density is 3.5 to 4 W/mm2, and wider elsewhere;
-the layout uses 10.8 um per net over the whole core.
-Feed points are placed on the M9 straps at about 20 um along each strap over
-the lane field and 40 um elsewhere. These pitches are planned values that the
-first IR run confirms or tightens.
+current down. A cell row draws its current through single-cut via stacks from
+the rails to M5, and the two-cut V5 arrays at each M5 and M6 crossing are the
+narrowest point above them, so the M5 and M7 pitches set how much current each
+crossing carries. M6, the busiest signal layer, keeps the wider pitch, and M8,
+which carries no signal, is as dense as M9.
+
+.. list-table:: Power grid, pitches per net (layout runs 17 to 23)
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2 rails
+     - 0.018
+     - every row
+   * - M5
+     - 0.12
+     - 5.4
+   * - M5 over the SRAMs
+     - 0.12
+     - 2.16
+   * - M6
+     - 0.288
+     - 10.8
+   * - M7
+     - 0.544
+     - 5.4
+   * - M8
+     - 1.6
+     - 10.8
+   * - M9
+     - 1.6
+     - 10.8
+
+The grid of layout run 15 had M5 at 10.8 um, M7 and M8 at 21.6 um and the SRAM
+straps at 4.32 um. Its sign-off (record 16) failed the static drop
+with 5.55% on VDD and 4.39% on VSS, and the drop sat in the M5 to M7 levels
+(record 17 in ``runs/`` traces it). Layout run 17 brought in the grid above and
+met the limit with 1.69% on VDD and 2.05% on VSS (record 19). Layout run 23
+keeps that grid.
+
+The block's supply pins are on M9, and the decoder top feeds them at discrete
+points on M9, never along whole straps. The M9 straps were first estimated at
+about 10 um over the lane field and wider elsewhere. The layout uses 10.8 um per
+net over the whole core. Feed points lie on every M9 strap, 20 um apart along it
+over the lane field and 40 um apart elsewhere, 221 points on VDD and 226 on VSS
+(``signoff/feed_points.toml``). The sign-off drop analysis of record 24 uses
+these points and meets the limit, so the pitches stand.
 
 Clocking
 --------
 
-``core_clk`` enters at the middle of the north edge and runs as a balanced trunk
-on M6 and M7 to the centres of the four regions. The tree uses only approved
-clock buffers and inverters (x1 drive and above, LVT or SLVT on the trunk). The
-lane subtree is kept flat, and the lane clock gates sit on its branches so that
-gated and free sinks are balanced. The SRAM clock pins hang on taps about 60 ps
-early, which gives hold margin at their inputs and time on their read data.
-Insertion delay is at most 380 ps at the slow corner with 5% OCV, from the pin
-to every sink, SRAM clock pins included. The planned split is 220 ps for the
-trunk, 120 ps for the region subtrees and 40 ps for the clock gates, to be
-measured on the first clock tree.
+``core_clk`` enters at the middle of the north edge. The router's clock tree
+step builds one balanced tree of SLVT buffers (``BUFx4`` to ``BUFx24``), routed
+on M4 to M7, instead of the trunk on M6 and M7 with a subtree for each region
+that was first estimated. Insertion delay is at most 380 ps at the slow corner
+with 5% OCV, from the pin to every sink, SRAM clock pins included.
+
+Each SRAM clock pin hangs on the register tree behind a ``BUFx4`` beside the pin
+and a tap buffer on a tree net, and aims 60 ps before the mean register arrival,
+which gives hold margin at the SRAM inputs and time on the read data. The tap is
+the best of four tree nets within 120 um, through a ``BUFx8``. An SRAM that
+would still end more than 10 ps from its goal tries four more nets out to
+220 um through a ``BUFx16f``, because the tap buffer then drives the long wire
+to the SRAM's own buffer. The clock pins of the north-row template SRAMs and of
+lane 8 have only late leaf nets within 120 um, and in layout run 17, before the
+farther taps, four of them led the mean by only 2 to 21 ps (sign-off record 19).
+In layout run 23 eight SRAMs take a farther tap, those four among them.
+
+The first estimate split the insertion into 220 ps for the trunk, 120 ps for the
+region subtrees and 40 ps for the clock gates. The built tree does not split by
+region (a scratch listing of the routed database of layout run 23 found buffers
+at every level that drive registers of two or more regions), so the estimated
+split has no measured counterpart. The figures below were read on the late path
+at SS with OCV and the flow's extraction.
+
+.. list-table:: Clock tree of ``core_clk`` (layout run 23)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Registers, SRAM clock pins
+     - 18,553, 28
+   * - Clock at the registers
+     - 255.1 to 290.6 ps
+   * - Clock at the SRAM clock pins
+     - 172.6 ps (early path) to 222.0 ps
+
+The register and SRAM figures are those of ``make check-insertion`` on layout
+run 23, and the largest, 290.6 ps, leaves 89.4 ps below the limit. Timed from
+the sign-off run of record 24, the SRAM clocks lead the mean register arrival
+by 39.9 to 61.9 ps at SS. Six lead by less than 50 ps, the least being
+``u_store.u_ram_p0_b0_a0`` (39.9 ps) and the weight SRAMs of lanes 10 and 11
+(44.7 and 46.9 ps). The arrival at the registers at each corner, as the
+sign-off timing reports it, is given in the integration notes.
 
 ``fabric_clk`` enters on the east edge and clocks only the east strip's
-configuration logic.
+configuration logic, 190 registers behind two levels of buffers.
 
 Budgets
 -------
 
-.. list-table:: Targets
+.. list-table:: Targets and results (layout run 23, sign-off record 24)
    :header-rows: 1
-   :widths: 40 60
+   :widths: 20 38 42
 
    * - Target
      - Value
+     - Measured
    * - Core clock
      - 709 ps
+     - setup slack +21.2 ps at SS, +120.4 ps at TT, +162.6 ps at FF
    * - Fabric clock
      - 2.5 ns, asynchronous
+     - met at every corner
    * - Scan shift
      - 10 ns, both clocks
+     - setup slack +6.32 ns at SS
    * - Uncertainty
      - setup 21 ps, hold 8 ps
+     -
    * - Modes
      - ``func``, ``shift``
+     - both signed off
    * - Corners
      - SS 0.63 V 100 C with 5% OCV for setup and hold, FF for hold
+     - hold slack +8.3 ps at FF, +28.2 ps at SS, +16.1 ps at TT
    * - Input delay
      - predictions 250 ps, reconstruction 320 ps, descriptors 355 ps
+     - met, see the port budgets
    * - Output delay
      - split result 285 ps
+     - met
    * - AHB-Lite
      - 1.25 ns each way
+     - met
    * - Insertion delay
      - at most 380 ps
+     - 290.6 ps (``make check-insertion``)
    * - SLVT
      - at most 28% of instances
+     - 23.6% (``make check-cells``)
    * - Hold buffers
      - under 7% of cell area
+     - 3.31% (``make check-hold``)
    * - IR drop
      - 3% per rail
+     - 1.65% on VDD, 1.70% on VSS
+
+The figures from ``make check-insertion``, ``make check-cells`` and
+``make check-hold`` are the project's own checks on layout run 23.
 
 Stage delay
 ~~~~~~~~~~~
@@ -597,49 +728,61 @@ flop (``SDFHx1``, RVT) adds about 100 ps of clock-to-output at a light load and
 40 ps of setup, and 5% OCV on an uncommon clock path of up to 150 ps costs
 about 15 ps. The logic and wire between two flops therefore gets
 (688 - 100 - 40 - 15) / 1.05, about 510 ps before derate. Two compare-exchange
-layers of about 250 ps each fill a rank stage, which makes the rank paths the
-critical ones and the main users of SLVT cells.
+layers of about 250 ps each fill a rank stage, which made the rank paths the
+expected critical ones and the main users of SLVT cells. In layout run 23 the
+worst setup path at SS lies in lane 4, from a blend register into the adder
+tree, with +21.2 ps, and the rank paths close with +26.4 ps (sign-off record 24).
 
 The SRAM models have only a typical timing view, so their 218 ps access time
 and 50 ps setup take a 10% derate (240 ps and 55 ps). Clocked 60 ps early, an
 SRAM delivers read data 180 ps after the mean clock arrival, leaving about
-430 ps to the read register, and its address path gets about 435 ps. These SRAM
-figures are estimates, since they rest on the typical-only models.
+430 ps to the read register, and its address path gets about 435 ps. At SS the
+read data reaches its registers with a slack of +144.4 ps and the SRAM inputs
+with +53.2 ps (layout run 23, sign-off record 24). These SRAM figures, derived
+and measured, are estimates, since they rest on the typical-only models.
 
 Port budgets
 ~~~~~~~~~~~~
 
 Port delays count from the mean clock arrival at the block's registers. The
 neighbours' registers hang on the same synchronous trunk under the same
-insertion limit, so the virtual clock of the port constraints carries the
-block's mean insertion delay at each corner, and the neighbours' latency is
-modelled that way rather than from the clock pin. Registers on port paths are
-held within 30 ps of that mean, which is included below. Each stream budget
+insertion limit, so the port constraints take the block's mean register arrival
+at each corner as the clock of the outside registers, and the neighbours'
+latency is modelled that way rather than from the clock pin. Registers on port
+paths are held within 30 ps of that mean, which is included in the derived room
+below. The 886 port registers of ``core_clk`` lie within 11.0 ps of the mean at
+SS and 10.5 ps at FF (layout run 23, sign-off record 24). Each stream budget
 applies both ways (the ready outputs take their stream's delay, and
 ``split_ready`` takes the result's).
 
-.. list-table::
+.. list-table:: Port budgets, derived room and measured slack at SS (layout run 23, sign-off record 24)
    :header-rows: 1
-   :widths: 34 16 50
+   :widths: 30 12 30 28
 
    * - Path
      - External
-     - Left for the block (after uncertainty, skew, flop and derate)
+     - Derived room for the block (after uncertainty, skew, flop and derate)
+     - Measured slack
    * - ``pred_*`` in, ``pred_ready`` out
      - 250 ps
-     - about 350 ps in, 290 ps out
+     - 350 ps in, 290 ps out
+     - +70.0 ps in, +251.4 ps out
    * - ``recon_*`` in, ``recon_ready`` out
      - 320 ps
-     - about 285 ps in, 225 ps out
+     - 285 ps in, 225 ps out
+     - +27.1 ps in, +160.5 ps out
    * - ``desc_*`` in, ``desc_ready`` out
      - 355 ps
-     - about 250 ps in, 190 ps out
+     - 250 ps in, 190 ps out
+     - +32.2 ps in, +147.8 ps out
    * - ``split_*`` out, ``split_ready`` in
      - 285 ps
-     - about 260 ps out, 315 ps in
+     - 260 ps out, 315 ps in
+     - +223.0 ps out, +79.2 ps in
    * - ``ahb_*``
      - 1.25 ns
-     - about 1.1 ns each way
+     - 1.1 ns each way
+     - +569.5 ps in, +701.6 ps out
 
 The descriptor ports have the least room, which is why the descriptor queue and
 its ready flop sit in the east strip beside the port.
@@ -648,7 +791,8 @@ Latency and dependent chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The latency L from the last template read to ``split_valid`` is 20 cycles in
-the schedule above and at most 21. The start overhead S, from a CU's last input
+the schedule above. The bound is 21 cycles, which the RTL assertion holds in
+every bench run. No bench run measures L itself. The start overhead S, from a CU's last input
 transfer to its first read, is one cycle each for the ingress register, the
 ring write, the complete-CU flag and the sequencer's request, plus one when the
 store registers the request, so 4 or 5 cycles, bounded at 6.
@@ -661,11 +805,16 @@ of B beats and N cycles of processing takes
 
    P = B + T + S + N + L
 
-For 8x8 CUs with 16 lanes (B = 2, N = 8) this is at most 37 + T cycles and 35 + T
-as planned. The testbench's chain run uses T = 0. This period is a property of
-the dependency and not a throughput target. Independent CUs follow each other
-every N cycles, 8 for an 8x8 CU and 32 for a 32x32 CU with 16 lanes, because the
-sequencer starts the next CU while the previous one is still in the pipeline.
+For 8x8 CUs with 16 lanes (B = 2, N = 8) this is at most 37 + T cycles, and
+35 + T with the schedule's L = 20 and S = 5. The chain run of the bench uses
+T = 0 and measured 34.00 cycles on average and 34 at worst for the 8x8 CUs of
+the chain (sign-off record 24).
+This period is a property of the dependency and not a throughput target.
+Independent CUs follow each other every N cycles, 8 for an 8x8 CU and 32 for a
+32x32 CU with 16 lanes, because the sequencer starts the next CU while the
+previous one is still in the pipeline. The workload run measured 8.00 and 32.00
+cycles per CU, and the shapes run measured N for every one of the 16 shapes
+(sign-off record 24).
 
 Hold and Vt
 ~~~~~~~~~~~
@@ -678,21 +827,48 @@ their hold check removed. SLVT flops, latches and clock gates are not in the
 library. SLVT logic is kept to at most 28% of instances, mainly on the rank
 layers and the blend, and LVT is unrestricted.
 
+.. list-table:: Hold and Vt (layout run 23)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst hold slack at FF (sign-off record 24)
+     - +8.3 ps, and +24.2 ps at the SRAM inputs
+   * - Hold buffers (``make check-hold``)
+     - 6,498, 514.9 um2, 3.31% of 15,544.9 um2 of standard cells
+   * - Vt mix of the 102,008 standard cells (``make check-cells``)
+     - SLVT 23.6%, LVT 30.4%, RVT 46.0%
+   * - Cells off the approved list (``make check-cells``)
+     - 0
+
 IR drop
 ~~~~~~~
 
 The drop is held to 3% of the typical supply per rail, 21 mV on each of VDD
 and VSS at 0.7 V. It is this block's share. In the decoder the top's own drop
-adds to it. The analysis takes 2.5 mW for each ``fakeram_256x128`` and 1.5 mW
-for each ``fakeram_256x64``, 54 mW for the 28 SRAMs, on top of the workload's
-power for the standard cells. The lane field at 3.5 to 4 W/mm2 over about
-0.027 mm2 draws 95 to 110 mW. The drop figures rest on these SRAM estimates
+adds to it. The first estimate put each ``fakeram_256x128`` at 2.5 mW and each
+``fakeram_256x64`` at 1.5 mW, 54 mW for the 28 SRAMs, and the lane field at 3.5
+to 4 W/mm2 over 0.027 mm2, 95 to 110 mW.
+
+The sign-off power run takes the power that the kit's fakeram Liberty gives the
+SRAMs on the workload, 110.2 mW, and adds the value of ``[power.macro_mw]`` in
+``signoff/illite_gpm.limits.toml`` to each SRAM instance on top of it. That
+value is the estimate above, so the SRAMs take 164.2 mW of the 196.0 mW total at
+TT (sign-off record 24). The standard cells take 31.7 mW. The power of the lane
+field was not measured as a region.
+
+.. list-table:: Static drop at TT, 0.7 V (layout run 23, sign-off record 24)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst point
+   * - VDD
+     - 1.65% (11.6 mV)
+     - hold buffer at the west edge of the ingress strip, (2.4, 91.5) um
+   * - VSS
+     - 1.70% (11.9 mV)
+     - clock buffer in the template store at the south edge, (85.3, 8.6) um
+
+The drop figures rest on the SRAM power, which no real macro has confirmed,
 and are estimates too.
-
-Figures not yet measured
-------------------------
-
-No synthesis, layout or simulation has been run for this document. The
-instance counts, die size, insertion split, stage delays, power and feed point
-pitches above are planned or derived values, and the runs record replaces them
-with measured ones.
