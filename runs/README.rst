@@ -5,9 +5,9 @@ Every run that decided something about the flow has a row here and, where the ro
 of its own. Setup figures are at the slow corner (SS) and hold figures at the fast corner (FF), both with
 5% OCV and the 10% derate on the SRAMs. Until global routing, wires are placement estimates. Global-route
 rows use the global routes, and routed rows use extracted parasitics. Overflow is in tracks over the
-adjusted capacity at global routing, except in runs 14, 15 and 17, where it counts the tracks short of
-the real capacity: those runs ended 5 tracks over the adjusted capacity on 5 gcell edges, all of
-which had free tracks. DRC counts the markers that the detailed router leaves. Area is the
+adjusted capacity at global routing, except in runs 14, 15, 17 and 20 to 23, where it counts the tracks
+short of the real capacity: those runs ended 3 to 5 tracks over the adjusted capacity on as many gcell
+edges, all of which had free tracks. DRC counts the markers that the detailed router leaves. Area is the
 design area (standard cells and SRAMs).
 
 The runs used four netlists, as the RTL changed between them:
@@ -240,6 +240,56 @@ The runs used four netlists, as the RTL changed between them:
      - 0
      - 43,846
      - `19 <19_signoff_pass.rst>`_
+   * - 20
+     - 4
+     - run 17 rebuilt from a clean clone, and its sign-off
+     - 17.0
+     - 0
+     - 4.6
+     - 0
+     - 0
+     - 43,846
+     - `20 <20_clean_rebuild.rst>`_
+   * - 21
+     - 4
+     - SRAM far taps with BUFx8, 6 threads, scratch folder
+     - 15.1
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 43,970
+     - `21 <21_sram_clock_lead.rst>`_
+   * - 22
+     - 4
+     - SRAM far taps with BUFx16f, 6 threads, scratch folder
+     - 15.8
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 43,936
+     - `21 <21_sram_clock_lead.rst>`_
+   * - 23
+     - 4
+     - GDS of run 22's settings from a clean clone (the layout handed off)
+     - 15.8
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 43,936
+     - `21 <21_sram_clock_lead.rst>`_
+   * - 24
+     - 4
+     - sign-off of run 23
+     - 21.2
+     - 0
+     - 8.3
+     -
+     - 0
+     - 43,936
+     - `24 <24_signoff_run23.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.
