@@ -290,6 +290,16 @@ The runs used four netlists, as the RTL changed between them:
      - 0
      - 43,936
      - `24 <24_signoff_run23.rst>`_
+   * - 25
+     - 4
+     - release run on run 23
+     - 21.2
+     - 0
+     - 8.3
+     -
+     - 0
+     - 43,936
+     - `25 <25_release.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.
