@@ -77,7 +77,8 @@ Known limits
   and the specification's figure for each SRAM, so every figure that crosses an SRAM, the power and
   the static drop are estimates.
 * The sign-off LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device. The
-  DRC ran on 148 of the die's 740 windows.
+  DRC ran on 148 of the die's 740 windows, and a second draw of 148 (``--seed 2``) also passed;
+  the two draws may overlap, and the rest of the die was not checked by the deck.
 * The RTL check leaves 192 of 59,151 compare points to 20,000 random cycles.
 * Four mutants survive, which no test at the ports can tell from the design (README).
 * ``u_ram_p0_b0_a0`` is clocked 40 ps, not 60 ps, before the mean register arrival.
