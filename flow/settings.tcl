@@ -12,7 +12,10 @@ set netlist [setting NETLIST build/synth/illite_gpm.v]
 set func_sdc [setting FUNC_SDC constraints/func.sdc]
 set pnr_dir [setting PNR_DIR build/pnr]
 set lib_dir [setting LIB_DIR build/lib]
-set platform_dir [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} {
+  error "FLOW_HOME is not set: it must name the flow scripts' install, whose platforms/asap7 holds the kit's views"
+}
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set threads [setting THREADS 8]
 
 # libraries

@@ -98,9 +98,13 @@ def filter_lef(source, target, removed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    parser.add_argument("--platform", help="the kit's platform folder (default: $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if not args.platform:
+        if not os.environ.get("FLOW_HOME"):
+            sys.exit("error: FLOW_HOME is not set, and no --platform was given")
+        args.platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
     nldm = os.path.join(args.platform, "lib", "NLDM")
     os.makedirs(args.out, exist_ok=True)
