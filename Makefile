@@ -91,6 +91,27 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb scripts/gds_merge.py
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --width 800 $(PNR_DIR)/final.def $@
 
+# scan enable hold repair of the shift mode on the routed layout: the release layout
+ECO_DIR ?= build/eco
+LAYOUT_DIR ?= $(ECO_DIR)
+export ECO_DIR
+
+.PHONY: eco-shift
+eco-shift: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+
+$(STAMPS)/eco_shift.sha: $(STAMPS)/finish.sha $(FLOW_COMMON) flow/eco_shift.tcl constraints/shift.sdc
+
+$(ECO_DIR)/final.odb: $(STAMPS)/eco_shift.sha | $(PNR_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)
+	$(PNR) flow/eco_shift.tcl 2>&1 | tee $(ECO_DIR)/6_eco_shift.log > /dev/null
+	@grep -h '^6_eco_shift:' $(ECO_DIR)/6_eco_shift.log
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py $(ECO_DIR)/final.def $@
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.odb scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --width 800 $(ECO_DIR)/final.def $@
+
 # scripted repair round on the routed layout, rewriting the final files
 # ECO_SPEF_DIR names the folder of CORNER.spef files that a sign-off run extracted from this same layout.
 # Without it the round extracts its own.

@@ -14,9 +14,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
-# shifting: every scan flop takes its scan input and every clock gate is held open
-set_case_analysis 1 [get_ports scan_en]
-
 # port electrical environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -41,7 +38,14 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 3000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
-# scan enable is held by case analysis above, so only the reset pin remains asynchronous
+# scan enable: the tester drives it like a scan input, so its tree to the scan flops and the clock gates'
+# test pins is timed in both domains, which covers the change from shift to capture
+set_input_delay {*}$core_outside -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
+
+# core reset: asynchronous, synchronized inside
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

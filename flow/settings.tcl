@@ -148,6 +148,15 @@ set route(congestion_iterations) 100
 set route(end_iteration) 64
 set route(seed) 0
 
+# scan enable hold repair on the routed layout, judged at the fast corner with placement estimates
+# and a guard for the difference to extraction
+set eco(corner) FF
+set eco(hold_margin) 10
+set eco(estimate_guard) 5
+set eco(max_stages) 3
+set eco(hold_buffer) BUFx2_ASAP7_75t_R
+set eco(fill_window) 3
+
 # fill, largest first
 # Every threshold voltage is listed, because a filler must match the implant of its neighbours.
 set fill(cells) {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -3,7 +3,7 @@
 LANES ?= 16
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_DIR ?= build/synth
-SIGNOFF_CONFIG := signoff/illite_gpm.toml
+SIGNOFF_CONFIG := signoff/illite_gpm_eco.toml
 
 # approved cell library
 .PHONY: lib
@@ -30,7 +30,7 @@ equiv-synth: $(NETLIST)
 	tools/equiv.sh $(NETLIST) build/equiv/synth $(SYNTH_DIR)/stages
 
 equiv-layout:
-	tools/equiv.sh $(firstword $(wildcard $(PNR_DIR)/final.v) $(PNR_DIR)/2_place.v) build/equiv/layout $(SYNTH_DIR)/stages
+	tools/equiv.sh $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(PNR_DIR)/2_place.v) build/equiv/layout $(SYNTH_DIR)/stages
 
 # reference model
 .PHONY: test-model
@@ -46,7 +46,7 @@ bench:
 .PHONY: check-cells check-reset check-scan check-hold check-insertion checks
 check-cells: $(NETLIST)
 	$(PYTHON) scripts/check_cells.py $(NETLIST)
-	$(PYTHON) scripts/check_cells.py $(firstword $(wildcard $(PNR_DIR)/final.def) $(PNR_DIR)/2_place.def) \
+	$(PYTHON) scripts/check_cells.py $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(PNR_DIR)/2_place.def) \
 	  --report build/cell_list.txt
 
 check-reset: $(NETLIST)
@@ -54,14 +54,14 @@ check-reset: $(NETLIST)
 	SIM="$(CHECK_SIM)" scripts/reset_x_check.sh gate $(NETLIST)
 
 check-scan:
-	SIM="$(CHECK_SIM)" $(PYTHON) scripts/scan_shift_check.py --netlist $(PNR_DIR)/final.v \
-	  --chains $(PNR_DIR)/scan_chains.txt
+	SIM="$(CHECK_SIM)" $(PYTHON) scripts/scan_shift_check.py --netlist $(LAYOUT_DIR)/final.v \
+	  --chains $(LAYOUT_DIR)/scan_chains.txt
 
 check-hold:
-	$(PYTHON) scripts/check_hold_buffers.py $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_hold_buffers.py $(LAYOUT_DIR)/final.def
 
 check-insertion:
-	INSERTION_DEF=$(PNR_DIR)/final.def INSERTION_SPEF=$(PNR_DIR)/final.spef $(PNR_PYTHON) scripts/clock_insertion.tcl
+	INSERTION_DEF=$(LAYOUT_DIR)/final.def INSERTION_SPEF=$(LAYOUT_DIR)/final.spef $(PNR_PYTHON) scripts/clock_insertion.tcl
 
 checks: check-cells check-reset check-scan check-hold check-insertion check-floorplan
 
@@ -69,7 +69,7 @@ checks: check-cells check-reset check-scan check-hold check-insertion check-floo
 SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 .PHONY: signoff
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
+signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) checks
 

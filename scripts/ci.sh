@@ -32,7 +32,7 @@ step library make lib
 step synthesis make synth
 step cells-synth python3 scripts/check_cells.py build/synth/illite_gpm.v
 step equivalence-synth make equiv-synth
-step flow make finish
+step flow make finish eco-shift
 step flow-gate python3 scripts/flow_gate.py
 step early signoff run signoff/illite_gpm.toml --early build/pnr/2_place.def -j 4 --out build/signoff/early
 step floorplan make check-floorplan

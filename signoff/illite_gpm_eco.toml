@@ -1,0 +1,32 @@
+# the release layout: the routed layout with the scan enable hold repair of the shift mode
+include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml"]
+name = "illite_gpm"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/illite_gpm.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the repair adds buffers on the scan enable tree and moves no cell of the routed layout"
+
+# the repair's own bounds: a buffer for each late group of scan enable pins, nothing else touched
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
