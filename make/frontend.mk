@@ -127,3 +127,24 @@ paths:
 	    || { tail -20 $(PATHS_DIR)/$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/path_classes.py --slow $(PATHS_DIR)/SS --fast $(PATHS_DIR)/FF --output $(PATHS_DIR)/worst_paths.rst
+
+# testbench runs on the design elaborated with eight lanes, set from a second top outside the bench
+BENCH_LANES8_DIR ?= build/bench_lanes8
+BENCH_LANES8_RUNS ?= workload shapes cases mixed chain ahb
+
+.PHONY: bench-lanes8
+bench-lanes8:
+	@mkdir -p $(BENCH_LANES8_DIR)
+	sh sim/fix_fakeram.sh $(BENCH_LANES8_DIR)/models
+	for run in $(BENCH_LANES8_RUNS); do \
+	  log=$(BENCH_LANES8_DIR)/$$run.log; \
+	  timeout 1200 $(CHECK_SIM) -f tools/sim_lanes8.f $(BENCH_LANES8_DIR)/models/fakeram_256x128.v \
+	    $(BENCH_LANES8_DIR)/models/fakeram_256x64.v sim/kit_cells.sv $(RTL) tb/gpm_reference_pkg.sv \
+	    tb/illite_gpm_tb.sv tests/cases/lanes8.sv +test=$$run > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^FIGURE lanes 8$$' $$log || ! grep -q '^BENCH PASS$$' $$log; then \
+	    tail -20 $$log; echo "$$run with 8 lanes: FAIL (exit $$status, log $$log)"; exit 1; \
+	  fi; \
+	  echo "$$run with 8 lanes: BENCH PASS"; \
+	done
+	$(if $(filter workload,$(BENCH_LANES8_RUNS)),@grep -h '^FIGURE' $(BENCH_LANES8_DIR)/workload.log)

@@ -45,6 +45,7 @@ bench_finished() {
   return $status
 }
 step bench bench_finished
+step bench-lanes8 make bench-lanes8
 
 echo
 for name in "${failures[@]}"; do

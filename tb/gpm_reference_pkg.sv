@@ -97,6 +97,10 @@ package gpm_reference_pkg;
     return (mode / lanes) % SLOTS;
   endfunction
 
+  function automatic int slot_mode(int sram, int slot, int lanes);
+    return (SLOTS * (sram / lanes) + slot) * lanes + sram % lanes;
+  endfunction
+
   function automatic int weight_code(int version, int lanes, int mode, int shape, int position);
     int nibble;
     logic [63:0] word;

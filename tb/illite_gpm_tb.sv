@@ -17,7 +17,7 @@ module illite_gpm_tb;
   localparam int MISMATCH_FABRIC_CYCLES = 6;
   localparam int CORE_RESET_FABRIC_CYCLES = 4;
   localparam int WEIGHT_ACCESS_CYCLES = 24;
-  localparam int FIRST_TRANSFER_WAITS = 3;
+  localparam int FIRST_TRANSFER_WAITS = 2;
   localparam int ENABLE_STOP_FABRIC_CYCLES = 3;
 
   localparam logic [15:0] CTRL = 16'h0000;
@@ -28,6 +28,7 @@ module illite_gpm_tb;
   localparam int MAX_BEATS = 40;
   localparam int CASE_LINES = 8192;
   localparam int AHB_SLOTS = 4096;
+  localparam int CASE_FILE_LANES = 16;
 
   // ports
 
@@ -105,7 +106,7 @@ module illite_gpm_tb;
 
   string test_name = "";
   int error_count = 0;
-  int lanes = 16;
+  int lanes = 0;
   real core_period_ns = 0.709;
   real fabric_period_ns = 2.5;
 
@@ -402,7 +403,7 @@ module illite_gpm_tb;
       report_error($sformatf("CU %0d (%s, %0d/%0d beats): error bit %b, expected %b", cu, shape_name(shape),
                              cu_pred_length[cu], cu_recon_length[cu], value[15], error));
     end
-    if (cu_has_file_result[cu] && lanes == 16 && value !== cu_file_result[cu]) begin
+    if (cu_has_file_result[cu] && value !== cu_file_result[cu]) begin
       report_error($sformatf("CU %0d: result %h, case file expects %h", cu, value, cu_file_result[cu]));
     end
     if (!mode_defined(beats, cu_pred_length[cu], cu_recon_length[cu])) begin
@@ -449,6 +450,7 @@ module illite_gpm_tb;
   longint split_low_until = 0;
   bit core_garbage = 1;
   bit core_reset_seen = 0;
+  realtime core_fall_time = -1.0;
   int core_release_edges = 0;
   bit pred_offering = 0;
   bit recon_offering = 0;
@@ -474,7 +476,12 @@ module illite_gpm_tb;
     if (!core_rst_n) begin
       core_reset_seen = 1;
       core_release_edges = 0;
-      check_core_reset_outputs();
+
+      // A pin that falls on this very edge has not reached the design yet. The check
+      // 2 ps after the fall covers that case.
+      if ($realtime != core_fall_time) begin
+        check_core_reset_outputs();
+      end
       return;
     end
     core_release_edges += 1;
@@ -683,7 +690,7 @@ module illite_gpm_tb;
   int ahb_data_waits = 0;
   bit ahb_error_first = 0;
   bit ahb_garbage = 1;
-  bit ahb_first_after_reset = 0;
+  int ahb_release_slot = -1;
   bit fabric_release_request = 0;
   int fabric_low_edges = 0;
   int fabric_high_edges = 0;
@@ -693,6 +700,11 @@ module illite_gpm_tb;
   int foreign_waits_left = 0;
 
   assign ahb_hready = foreign_phase ? foreign_ready : ahb_hreadyout;
+
+  function automatic bit ahb_register_access(int slot);
+    return slot >= 0 && !ahb_foreign[slot] && ahb_trans[slot][1] && ahb_size[slot] == 3'd2 &&
+           ahb_address[slot][1:0] == 2'b00 && !ahb_address[slot][15];
+  endfunction
 
   function automatic string ahb_describe(int slot);
     return $sformatf("AHB %s %h size %0d%s", ahb_write[slot] ? "write" : "read", ahb_address[slot], ahb_size[slot],
@@ -788,6 +800,7 @@ module illite_gpm_tb;
     end
     ahb_data_slot = -1;
     ahb_address_slot = -1;
+    ahb_release_slot = -1;
     ahb_error_first = 0;
     foreign_phase <= 1'b0;
     foreign_ready <= 1'b1;
@@ -813,8 +826,17 @@ module illite_gpm_tb;
       if (fabric_release_request && fabric_low_edges >= RESET_FABRIC_CYCLES) begin
         fabric_release_request = 0;
         fabric_rst_n <= 1'b1;
-        ahb_first_after_reset = 1;
+
+        // a register read takes the first cycle when no transfer is queued
+        if (ahb_issued == ahb_posted) begin
+          void'(post_register_read(CTRL, 32'h0));
+        end
         ahb_next_address();
+        ahb_release_slot = ahb_address_slot;
+        if (!ahb_register_access(ahb_release_slot)) begin
+          report_error($sformatf("the first transfer after a fabric reset is not a register access (slot %0d)",
+                                 ahb_release_slot));
+        end
       end
     end else if (ahb_garbage) begin
       ahb_drive_garbage();
@@ -849,11 +871,16 @@ module illite_gpm_tb;
           if ($isunknown(ahb_hresp)) begin
             report_error($sformatf("%s: ahb_hresp unknown", ahb_describe(ahb_data_slot)));
           end
-          // the first transfer after a fabric reset may wait while the rest of the slave leaves reset
-          if (ahb_first_after_reset && ahb_max_waits[ahb_data_slot] == 0 && ahb_data_waits <= FIRST_TRANSFER_WAITS) begin
+          // The first transfer waits until the synchronized fabric reset has released, two edges
+          // after the pin. The count is exact because the pin rises just after a fabric edge.
+          if (ahb_data_slot == ahb_release_slot) begin
+            if (ahb_data_waits != FIRST_TRANSFER_WAITS) begin
+              report_error($sformatf("%s: first transfer after a fabric reset, %0d wait cycles, expected %0d",
+                                     ahb_describe(ahb_data_slot), ahb_data_waits, FIRST_TRANSFER_WAITS));
+            end
             ahb_data_waits = 0;
+            ahb_release_slot = -1;
           end
-          ahb_first_after_reset = 0;
           ahb_complete(ahb_data_slot, ahb_hresp === 1'b1, ahb_hrdata, ahb_data_waits);
         end
       end else begin
@@ -1102,6 +1129,7 @@ module illite_gpm_tb;
   // the core pin falls now and rises inside a core cycle once both minimums are met
   task automatic core_reset(int extra_cycles = 0);
     restart_cu = cu_count;
+    core_fall_time = $realtime;
     core_rst_n = 1'b0;
     #0.002;
     check_core_reset_outputs();
@@ -1179,9 +1207,10 @@ module illite_gpm_tb;
     wait_core_reset_status_clear();
     register_read(INFO, info);
     lanes = int'(info[7:0]);
+    $display("FIGURE lanes %0d", lanes);
     if (info[31:8] !== 24'h10 || (lanes != 8 && lanes != 16)) begin
-      report_error($sformatf("INFO reads %h, expected 0x10 SRAMs and 8 or 16 lanes", info));
-      lanes = 16;
+      $display("BENCH FAIL: INFO reads %h, expected 0x10 SRAMs and 8 or 16 lanes", info);
+      $finish;
     end
     register_check(STATUS, 32'h0);
     register_check(CTRL, 32'h0);
@@ -1226,13 +1255,16 @@ module illite_gpm_tb;
     end
   endfunction
 
-  function automatic void check_rate(string what, int first, int last, real limit);
+  // Back-to-back CUs with every input offered take exactly the processing time of the lane
+  // count read from INFO. Faster would mean that the design has more lanes than INFO says.
+  function automatic void check_rate(string what, int first, int last, real expected);
     real measured;
     measured = cycles_per_result(first, last);
-    note($sformatf("%s: %0.2f cycles per CU over %0d results, at most %0.2f expected", what, measured,
-                   last - first + 1, limit));
-    if (measured > limit + 0.001) begin
-      report_error($sformatf("%s: %0.2f cycles per CU, expected at most %0.2f", what, measured, limit));
+    note($sformatf("%s: %0.2f cycles per CU over %0d results, %0.2f expected with %0d lanes", what, measured,
+                   last - first + 1, expected, lanes));
+    if (measured > expected + 0.001 || measured < expected - 0.001) begin
+      report_error($sformatf("%s: %0.2f cycles per CU, expected %0.2f with %0d lanes", what, measured, expected,
+                             lanes));
     end
   endfunction
 
@@ -1273,6 +1305,25 @@ module illite_gpm_tb;
 
   logic [255:0] case_lines [CASE_LINES];
 
+  // The case files hold their weight image in the 16-lane layout. Each word is rebuilt for the
+  // lane count read from INFO, so the expected results in the file hold for both lane counts.
+  function automatic logic [63:0] case_weight(int sram, int word, int shape);
+    logic [63:0] value;
+    int length;
+    int nibble;
+    int mode;
+    int source;
+    length = template_length(shape);
+    for (int j = 0; j < 16; j++) begin
+      nibble = 16 * (word - shape_base(shape)) + j;
+      mode = slot_mode(sram, nibble / length, lanes);
+      source = mode_slot(mode, CASE_FILE_LANES) * length + nibble % length;
+      value[4 * j +: 4] = case_lines[1 + SHAPE_WORDS * mode_sram(mode, CASE_FILE_LANES) + shape_base(shape) +
+                                     source / 16][4 * (source % 16) +: 4];
+    end
+    return value;
+  endfunction
+
   task automatic run_case(string name);
     string path;
     int count;
@@ -1311,8 +1362,7 @@ module illite_gpm_tb;
         for (int word = shape_base(s); word < shape_base(s) + shape_words(s); word++) begin
           for (int sram = 0; sram < WEIGHT_SRAMS; sram++) begin
             ahb_throttle();
-            post_weight_word(sram, word, case_lines[1 + SHAPE_WORDS * sram + word][63:0], EXPECT_OKAY,
-                             WEIGHT_ACCESS_CYCLES);
+            post_weight_word(sram, word, case_weight(sram, word, s), EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
           end
         end
       end
