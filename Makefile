@@ -11,10 +11,12 @@ LIB_DIR ?= build/lib
 NETLIST ?= build/synth/illite_gpm.v
 FUNC_SDC ?= constraints/func.sdc
 PNR_DIR ?= build/pnr
+ECO_DIR ?= build/eco
+LAYOUT_DIR ?= $(ECO_DIR)
 STAMPS := $(PNR_DIR)/stamps
 LOGS := $(PNR_DIR)/logs
 
-export LIB_DIR NETLIST FUNC_SDC PNR_DIR
+export LIB_DIR NETLIST FUNC_SDC PNR_DIR ECO_DIR
 export THREADS := $(PNR_THREADS)
 
 # content stamps
@@ -92,9 +94,6 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --width 800 $(PNR_DIR)/final.def $@
 
 # scan enable hold repair of the shift mode on the routed layout: the release layout
-ECO_DIR ?= build/eco
-LAYOUT_DIR ?= $(ECO_DIR)
-export ECO_DIR
 
 .PHONY: eco-shift
 eco-shift: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
