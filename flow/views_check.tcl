@@ -102,7 +102,7 @@ switch $view_check {
     close $annotation
     close $handle
 
-    # constraints as delivered, timed by group
+    # constraints as delivered, every port timed
     foreach mode {func shift} {
       set sdc [setting VIEW_SDC_[string toupper $mode] $views_dir/illite_gpm_${mode}_$view_corner.sdc]
       if {$mode ne "func"} {
@@ -110,22 +110,22 @@ switch $view_check {
         define_scene $mode -mode $mode -liberty $libraries -spef extracted
       }
       read_sdc $sdc
-      set groups [open $reports_dir/slack_${mode}_${view_corner}_own.txt]
+      set ports [lsort -dictionary [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }]]
       set handle [open_report slack_${mode}_$view_corner]
-      foreach row [split [string trim [read $groups]] \n] {
-        lassign [split $row \t] kind side slack ports
-        set direction [expr {$kind eq "input" ? "-from" : "-to"}]
-        set worst none
-        foreach path_end [find_timing_paths $direction [uplevel #0 [list subst $ports]] -path_delay $side \
-          -group_path_count 1 -scenes $mode] {
-          set slack [get_property $path_end slack]
-          if {$worst eq "none" || $slack < $worst} {
-            set worst $slack
+      foreach port $ports {
+        set object [get_ports $port]
+        set direction [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
+        foreach side {max min} {
+          set worst none
+          foreach path_end [find_timing_paths $direction $object -path_delay $side -group_path_count 1 -scenes $mode] {
+            set slack [get_property $path_end slack]
+            if {$worst eq "none" || $slack < $worst} {
+              set worst $slack
+            }
           }
+          puts $handle [join [list $port $side $worst] \t]
         }
-        puts $handle [join [list $kind $side $worst $ports] \t]
       }
-      close $groups
       close $handle
     }
   }

@@ -79,38 +79,47 @@ ci:
 	bash scripts/ci.sh
 
 # hand-off views: GDS, LEF and netlist, Liberty, SPEF and constraints for each corner, each read back
+# The layout (the release layout in LAYOUT_DIR) enters only through a stamp of its files and is never
+# remade here, so that a released layout stays as it was built.
 VIEWS_DIR ?= build/views
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS ?= 2
-VIEW_INPUTS := $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds flow/views.tcl flow/common.tcl flow/settings.tcl \
-  $(FUNC_SDC) constraints/shift.sdc
+VIEW_LAYOUT := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.gds final.v)
+VIEW_LAYOUT_STAMP := $(VIEWS_DIR)/reports/layout.sha
+VIEW_INPUTS := $(VIEW_LAYOUT_STAMP) flow/views.tcl flow/common.tcl flow/settings.tcl $(FUNC_SDC) constraints/shift.sdc
 VIEW_CHECKED := $(VIEWS_DIR)/reports/checked
+
+$(VIEW_LAYOUT_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(VIEW_LAYOUT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: views views-self-test
 views: $(VIEW_CHECKED)
-	$(PYTHON) scripts/cell_report.py $(PNR_DIR)/final.def --out $(VIEWS_DIR)/cell_report.rst --lib-dir $(LIB_DIR)
+	$(PYTHON) scripts/cell_report.py $(LAYOUT_DIR)/final.def --out $(VIEWS_DIR)/cell_report.rst --lib-dir $(LIB_DIR)
 
-# the functional session of a corner extracts the parasitics that its shift session reads
+# the functional session of a corner extracts the parasitics that the other two read, and writes the
+# constraints that the model session times the block with
 $(VIEWS_DIR)/illite_gpm_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR)/reports
-	for mode in func shift; do \
+	for mode in func shift model; do \
 	  log=$(VIEWS_DIR)/reports/views_$${mode}_$*.log; \
-	  VIEW_CORNER=$* VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) \
+	  PNR_DIR=$(LAYOUT_DIR) VIEW_CORNER=$* VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEW_THREADS) \
 	    $(PNR) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
 
 .NOTPARALLEL: $(VIEW_CHECKED)
-$(VIEW_CHECKED): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/illite_gpm_$(corner).lib) $(PNR_DIR)/final.def \
+$(VIEW_CHECKED): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/illite_gpm_$(corner).lib) $(VIEW_LAYOUT_STAMP) \
   flow/views_check.tcl scripts/check_views.py
-	THREADS=$(VIEW_THREADS) $(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(PNR_DIR)/final.def \
-	  --gds $(PNR_DIR)/final.gds --netlist $(PNR_DIR)/final.v --pnr "$(PNR)" \
+	THREADS=$(VIEW_THREADS) $(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --def $(LAYOUT_DIR)/final.def \
+	  --gds $(LAYOUT_DIR)/final.gds --netlist $(LAYOUT_DIR)/final.v --pnr "$(PNR)" \
 	  --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS)
 	@touch $@
 
 # each check shown failing on a bad input
 views-self-test: $(VIEW_CHECKED)
 	THREADS=$(VIEW_THREADS) $(PYTHON) scripts/check_views.py --self-test --views $(VIEWS_DIR) \
-	  --def $(PNR_DIR)/final.def --pnr "$(PNR)" --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS)
+	  --def $(LAYOUT_DIR)/final.def --pnr "$(PNR)" --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS)
 	$(PYTHON) scripts/cell_report.py --self-test --lib-dir $(LIB_DIR)
 
 # worst paths by class and the SRAM timing of a whole sign-off run, setup at SS and hold at FF

@@ -15,11 +15,13 @@ from pathlib import Path
 
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
-ARC_TOLERANCE_PS = 3.0
+ARC_TOLERANCE_PS = 1.0
 SLACK_TOLERANCE_PS = 1.0
+OPTIMISM_TOLERANCE_PS = 0.1
 GEOMETRY_TOLERANCE_UM = 0.0005
 SESSION_TIMEOUT_S = 900
 DESIGN = "illite_gpm"
+UNPARSED_CASE = "tests/cases/views_budget_unparsed.sdc"
 HELPER_WORDS = re.compile(r"^[ \t]*source\b|at_mean_arrival|mean_clock_arrival|/opt/signoff", re.M)
 
 
@@ -294,31 +296,32 @@ def check_spef(facts, result):
 
 # constraints
 
-def budget_groups(text):
-    groups = {}
-    for line in text.splitlines():
-        match = re.match(r"^set_(input|output)_delay\s+(\{\*\}\$\w+|-clock\s+\w+)\s+-(max|min)\s+(\S+)\s+(.+)$", line)
-        if match:
-            groups[(match.group(1), match.group(3), match.group(5).strip())] = match.group(2)
-    return groups
+DELAY_LINE = re.compile(r"^\s*set_(input|output)_delay\b.*$", re.M)
 
 
-def slack_rows(path, result):
+def port_slack_rows(path, result, columns):
+    """{(port, side): fields after the side} of a slack table with the given number of columns."""
     rows = {}
     if not Path(path).is_file():
         result.fail(f"no slacks in {path}")
         return rows
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 4:
+        if len(fields) != columns or fields[1] not in ("max", "min"):
             result.fail(f"{path}: unparsed line {line.strip()}")
             continue
-        kind, side, slack, ports = fields
-        rows[(kind, side, ports)] = slack
+        if fields[2] != "none":
+            try:
+                float(fields[2])
+            except ValueError:
+                result.fail(f"{path}: unparsed slack {line.strip()}")
+                continue
+        rows[(fields[0], fields[1])] = fields[2:]
     return rows
 
 
-def check_sdc(sdc, own_file, readback_file, result):
+def check_sdc(sdc, own_file, readback_file, result, table=None):
+    """Every port's slack with the delivered constraints against the block's own, both checks."""
     if not Path(sdc).is_file():
         result.fail(f"missing {sdc}")
         return
@@ -326,29 +329,56 @@ def check_sdc(sdc, own_file, readback_file, result):
     for match in HELPER_WORDS.finditer(text):
         line = text[text.rfind("\n", 0, match.start()) + 1:text.find("\n", match.start())]
         result.fail(f"{sdc} still depends on the helper: {line.strip()}")
-    groups = budget_groups(text)
-    for key, reference in groups.items():
-        if not reference.startswith("-clock"):
-            result.fail(f"budget without a clock: {key}")
-    own = slack_rows(own_file, result)
-    if set(own) != set(groups):
-        result.fail(f"budget groups differ from the source: {sorted(set(own) ^ set(groups))[:4]}")
-    readback = slack_rows(readback_file, result)
-    worst = 0.0
-    for key, slack in own.items():
-        other = readback.get(key)
+    for match in DELAY_LINE.finditer(text):
+        if not re.match(r"^set_\w+_delay -clock \w+ -(max|min) -?[\d.]+ ", match.group(0)):
+            result.fail(f"port delay without a clock and a number: {match.group(0)}")
+    own = port_slack_rows(own_file, result, 4)
+    readback = port_slack_rows(readback_file, result, 3)
+    if set(own) != set(readback):
+        result.fail(f"ports differ from the block's own timing: {sorted(set(own) ^ set(readback))[:4]}")
+    if not own:
+        result.fail("no port compared")
+        return
+
+    optimism = (-float("inf"), None)
+    groups = {}
+    compared = 0
+    for key in sorted(own):
+        slack, group = own[key]
+        other = readback.get(key, [None])[0]
         if other is None:
-            result.fail(f"group {key} not timed on read-back")
-        elif (slack == "none") != (other == "none"):
-            result.fail(f"group {key}: {slack} in the block's timing, {other} with {sdc}")
-        elif slack != "none":
-            difference = float(other) - float(slack)
-            worst = max(worst, abs(difference))
-            if abs(difference) > SLACK_TOLERANCE_PS:
-                result.fail(f"group {key[0]} {key[1]} {key[2]}: slack {float(other):.3f} ps, "
-                            f"the block's own {float(slack):.3f} ps")
-    result.note(f"{len(own)} budget lines, worst group slack difference {worst:.3f} ps "
-                f"(tolerance {SLACK_TOLERANCE_PS} ps)")
+            continue
+        if (slack == "none") != (other == "none"):
+            result.fail(f"{key[0]} {key[1]}: {slack} in the block's timing, {other} with {sdc}")
+            continue
+        if slack == "none":
+            continue
+        compared += 1
+        difference = float(other) - float(slack)
+        if difference > optimism[0]:
+            optimism = (difference, key)
+        if difference > OPTIMISM_TOLERANCE_PS:
+            result.fail(f"{key[0]} {key[1]}: slack {float(other):.3f} ps, {difference:.3f} ps more than "
+                        f"the block's own {float(slack):.3f} ps")
+        entry = groups.setdefault((group, key[1]), {"ports": 0, "pessimism": (-float("inf"), None),
+                                                    "own": float("inf"), "delivered": float("inf")})
+        entry["ports"] += 1
+        entry["pessimism"] = max(entry["pessimism"], (-difference, key[0]))
+        entry["own"] = min(entry["own"], float(slack))
+        entry["delivered"] = min(entry["delivered"], float(other))
+    for (group, side), entry in groups.items():
+        if abs(entry["delivered"] - entry["own"]) > SLACK_TOLERANCE_PS:
+            result.fail(f"group {group} {side}: worst slack {entry['delivered']:.3f} ps, "
+                        f"the block's own {entry['own']:.3f} ps")
+    pessimism = max((entry["pessimism"] + (group, side) for (group, side), entry in groups.items()),
+                    default=(0.0, "-", "-", "-"))
+    result.note(f"{len(own)} port checks, {compared} timed; worst optimism {optimism[0]:+.3f} ps "
+                f"({optimism[1][0]} {optimism[1][1]}), largest pessimism {pessimism[0]:.3f} ps "
+                f"({pessimism[1]} {pessimism[3]}) (optimism tolerance {OPTIMISM_TOLERANCE_PS} ps)")
+    if table is not None:
+        for (group, side), entry in sorted(groups.items()):
+            amount, port = entry["pessimism"]
+            table.append((group, side, entry["ports"], amount, port))
 
 
 # Liberty
@@ -483,20 +513,19 @@ def table_value(table, templates, point):
 
 
 def model_arcs(library):
+    """Every timing group of the model's one cell, by pin, timing type, related pin and early flag."""
     cells = library.find("cell")
     if len(cells) != 1:
         raise ValueError(f"{len(cells)} cells in the model")
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
     arcs = {}
     for pin in pins_of(cells[0]):
-        name = pin.args[0]
         capacitance = float(pin.attributes.get("capacitance", "0"))
         for timing in pin.find("timing"):
-            kind = timing.attributes.get("timing_type")
-            clock = timing.attributes.get("related_pin")
-            if kind in ("setup_rising", "rising_edge"):
-                arcs.setdefault((name, kind, clock), []).append((timing, capacitance))
-    return arcs, templates, {pin.args[0]: pin.attributes.get("direction") for pin in pins_of(cells[0])}
+            key = (pin.args[0], timing.attributes.get("timing_type"), timing.attributes.get("related_pin"),
+                   "sdf_cond" in timing.attributes)
+            arcs.setdefault(key, []).append((timing, capacitance))
+    return arcs, templates
 
 
 def model_constraints(text):
@@ -507,88 +536,168 @@ def model_constraints(text):
         return float(match.group(1))
     if re.search(r"^\s*(set_driving_cell|set_input_transition)", text, re.M):
         raise ValueError("the model constraints set port slews, so the arcs can't be read at zero slew")
-    uncertainty = number(r"^set_clock_uncertainty -setup (\S+) \[all_clocks\]")
-    cell_derate = number(r"^set_timing_derate -late (\S+) -cell_delay\s*$")
-    net_derate = number(r"^set_timing_derate -late (\S+) -net_delay\s*$")
-    if cell_derate != net_derate:
-        raise ValueError("late cell and net derates differ")
-    return uncertainty, cell_derate, number(r"^set_load (\S+) \[all_outputs\]")
+    facts = {
+        "setup_uncertainty": number(r"^set_clock_uncertainty -setup (\S+) \[all_clocks\]"),
+        "hold_uncertainty": number(r"^set_clock_uncertainty -hold (\S+) \[all_clocks\]"),
+        "late": number(r"^set_timing_derate -late (\S+) -cell_delay\s*$"),
+        "early": number(r"^set_timing_derate -early (\S+) -cell_delay\s*$"),
+        "load": number(r"^set_load (\S+) \[all_outputs\]"),
+    }
+    if facts["late"] != number(r"^set_timing_derate -late (\S+) -net_delay\s*$") or \
+            facts["early"] != number(r"^set_timing_derate -early (\S+) -net_delay\s*$"):
+        raise ValueError("cell and net derates differ")
+    # ports bounded by a delay that ignores the clock tree, which the model gives as a clocked check
+    facts["max_delay"] = {match.group(2): float(match.group(1)) for match in re.finditer(
+        r"^set_max_delay (\S+) -ignore_clock_latency -from \[get_ports \{?([\w\[\]]+)\}?\]\s*$", text, re.M)}
+    return facts
+
+
+# Arc kinds: how the model's value is read and what it must equal in the flat timing.
+# Setup S = T - U - B - slack for a budget B (late data, early capture clock); a port bounded by
+# set_max_delay D -ignore_clock_latency gives S = D - slack - early clock arrival at the register.
+# Hold H = B - U - slack. A clock-to-output arc is the arrival at the port from the ideal clock edge.
+ARC_KINDS = {
+    ("input", "max"): ("setup", "setup_rising", False, ("rise_constraint", "fall_constraint"), max),
+    ("input", "min"): ("hold", "hold_rising", False, ("rise_constraint", "fall_constraint"), max),
+    ("output", "max"): ("clock-to-output max", "rising_edge", False, ("cell_rise", "cell_fall"), max),
+    ("output", "min"): ("clock-to-output min", "rising_edge", True, ("cell_rise", "cell_fall"), min),
+}
+NOT_COMPARED = {"min_pulse_width"}
 
 
 def check_arcs(liberty_text, ports_file, model_sdc, corner, result, report):
     try:
         library = parse_liberty(liberty_text)
-        arcs, templates, _ = model_arcs(library)
-        uncertainty, derate, load = model_constraints(open(model_sdc).read())
+        arcs, templates = model_arcs(library)
+        facts = model_constraints(open(model_sdc).read())
     except (OSError, ValueError, KeyError, IndexError) as error:
         result.fail(f"model not checked: {error}")
         return
     if not Path(ports_file).is_file():
         result.fail(f"no flat port timing in {ports_file}")
         return
+    used = set()
     rows = []
-    skipped = []
-    worst = {}
+
+    def model_value(key, names, pick, point):
+        found = arcs.get(key, [])
+        if len(found) != 1:
+            result.fail(f"{key[0]}: {len(found)} {key[1]} arcs to {key[2]} in the model, the flat timing has 1")
+            return None
+        used.add(key)
+        timing, capacitance = found[0]
+        if "total_output_net_capacitance" in point:
+            point = dict(point, total_output_net_capacitance=point["total_output_net_capacitance"] + capacitance)
+        try:
+            return pick(table_value(table, templates, point) for table in timing.groups if table.kind in names)
+        except (ValueError, KeyError) as error:
+            result.fail(f"{key[0]} {key[1]}: table not read: {error}")
+            return None
+
+    def compare(kind, name, clock, model, expected, detail):
+        if model is None:
+            return
+        difference = model - expected
+        rows.append((kind, name, clock, expected, model, difference, detail))
+        if abs(difference) > ARC_TOLERANCE_PS:
+            result.fail(f"{name} {kind}: model {model:.2f} ps, flat timing {expected:.2f} ps")
+
+    zero_slew = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0}
     for line in open(ports_file):
         if line.startswith("#") or not line.strip():
             continue
-        fields = line.split()
-        if len(fields) != 6:
-            result.fail(f"{ports_file}: unparsed line {line.strip()}")
-            continue
-        port, direction, clock, period, budget, slack = fields
-        if budget == "none":
-            skipped.append(f"{port} ({clock}, no budget)")
-            continue
-        period, budget, slack = float(period), float(budget), float(slack)
-        # The model's setup value is the path to the register plus its setup time less the early capture
-        # latency, derated like the flat timing but without the clock uncertainty U, so T - U - B - S for a
-        # budget B and flat slack S. Its clock-to-output leaves the late derate to the top that reads it,
-        # so that value times (1 + derate) is T - U - B - S.
-        expected = period - uncertainty - budget - slack
-        kind = "setup_rising" if direction == "input" else "rising_edge"
-        found = arcs.get((port, kind, clock), [])
-        if kind == "rising_edge":
-            found = [arc for arc in found if "sdf_cond" not in arc[0].attributes]
-        if len(found) != 1:
-            result.fail(f"{port}: {len(found)} {kind} arcs to {clock} in the model, the flat timing has a path")
-            continue
-        timing, capacitance = found[0]
-        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                 "input_net_transition": 0.0, "total_output_net_capacitance": load + capacitance}
-        names = ("rise_constraint", "fall_constraint") if kind == "setup_rising" else ("cell_rise", "cell_fall")
+        fields = line.rstrip("\n").split("\t")
         try:
-            value = max(table_value(table, templates, point) for table in timing.groups if table.kind in names)
+            if fields[0] == "arc" and len(fields) == 12:
+                port, direction, side, clock, period, budget, slack, arrival, required, early, late = fields[1:]
+                kind, timing_type, early_group, names, pick = ARC_KINDS[(direction, side)]
+                if clock == "-":
+                    result.fail(f"{port} {side}: the flat timing has an unclocked path, which no arc models")
+                    continue
+                slack, arrival = float(slack), float(arrival)
+                point = dict(zero_slew, total_output_net_capacitance=facts["load"])
+                model = model_value((port, timing_type, clock, early_group), names, pick, point)
+                if kind == "setup" and budget != "none":
+                    expected = float(period) - facts["setup_uncertainty"] - float(budget) - slack
+                    detail = f"budget {float(budget):.2f}, slack {slack:.2f}"
+                elif kind == "setup" and port in facts["max_delay"]:
+                    expected = facts["max_delay"][port] - slack - float(early)
+                    detail = f"max delay {facts['max_delay'][port]:g}, slack {slack:.2f}, clock {float(early):.2f}"
+                elif kind == "hold" and budget != "none":
+                    expected = float(budget) - facts["hold_uncertainty"] - slack
+                    detail = f"budget {float(budget):.2f}, slack {slack:.2f}"
+                elif kind.startswith("clock-to-output"):
+                    expected = arrival
+                    detail = f"slack {slack:.2f}"
+                else:
+                    result.fail(f"{port} {kind}: no budget and no max delay, so the flat value is unknown")
+                    continue
+                compare(kind, port, clock, model, expected, detail)
+            elif fields[0] == "through" and len(fields) == 5:
+                source, target, side, arrival = fields[1:]
+                key = (target, "combinational", source, side == "min")
+                model = model_value(key, ("cell_rise", "cell_fall"), max if side == "max" else min,
+                                    dict(zero_slew, total_output_net_capacitance=facts["load"]))
+                compare(f"input-to-output {side}", f"{source}->{target}", "-", model, float(arrival), "")
+            elif fields[0] == "tree" and len(fields) == 6:
+                clock = fields[1]
+                times = dict(zip(("min_rise", "min_fall", "max_rise", "max_fall"), map(float, fields[2:])))
+                for side in ("min", "max"):
+                    for edge in ("rise", "fall"):
+                        model = model_value((clock, f"{side}_clock_tree_path", None, False), (f"cell_{edge}",),
+                                            max, zero_slew)
+                        compare(f"clock tree {side}", f"{clock} {edge}", clock, model, times[f"{side}_{edge}"], "")
+            elif fields[0] == "period" and len(fields) == 3:
+                clock = fields[1]
+                model = model_value((clock, "minimum_period", clock, False), ("rise_constraint",), max, zero_slew)
+                compare("minimum period", clock, clock, model, float(fields[2]), "")
+            else:
+                result.fail(f"{ports_file}: unparsed line {line.strip()}")
         except (ValueError, KeyError) as error:
-            result.fail(f"{port}: table not read: {error}")
-            continue
-        model = value if kind == "setup_rising" else value * derate
-        difference = model - expected
-        arc = "setup" if kind == "setup_rising" else "clock-to-output"
-        rows.append((port, arc, clock, budget, slack, expected, model, difference))
-        if arc not in worst or abs(difference) > abs(worst[arc][1]):
-            worst[arc] = (port, difference)
-        if abs(difference) > ARC_TOLERANCE_PS:
-            result.fail(f"{port} {arc}: model {model:.2f} ps, flat timing {expected:.2f} ps")
+            result.fail(f"{ports_file}: unparsed line {line.strip()} ({error})")
+
+    left = sorted(key for key in arcs if key not in used)
+    skipped = [key for key in left if key[1] in NOT_COMPARED]
+    for key in left:
+        if key[1] not in NOT_COMPARED:
+            result.fail(f"model arc {key[1]} of {key[0]} (related {key[2]}) has no path in the flat timing")
     if not rows:
         result.fail("no arc compared")
-    counts = {arc: sum(1 for row in rows if row[1] == arc) for arc in ("setup", "clock-to-output")}
-    summary = ", ".join(f"{arc} {counts[arc]} arcs, worst {worst[arc][1]:+.2f} ps at {worst[arc][0]}"
-                        for arc in counts if arc in worst)
-    result.note(f"{summary} (tolerance {ARC_TOLERANCE_PS} ps)")
+
+    kinds = {}
+    for row in rows:
+        entry = kinds.setdefault(row[0], [0, row])
+        entry[0] += 1
+        if abs(row[5]) > abs(entry[1][5]):
+            entry[1] = row
+    order = ["setup", "hold", "clock-to-output max", "clock-to-output min", "input-to-output max",
+             "input-to-output min", "clock tree min", "clock tree max", "minimum period"]
+    summary = []
+    for kind in order:
+        if kind in kinds:
+            count, worst = kinds[kind]
+            summary.append(f"{kind} {count}, largest {worst[5]:+.2f} ps ({worst[1]})")
+        elif not kind.startswith("input-to-output"):
+            result.fail(f"no {kind} arc compared")
+    if not any(kind.startswith("input-to-output") for kind in kinds):
+        summary.append("input-to-output 0 (none in the model or the flat timing)")
+    result.note(f"{len(rows)} arcs compared: " + "; ".join(summary) + f" (tolerance {ARC_TOLERANCE_PS} ps)")
+    if skipped:
+        result.note(f"not compared: {len(skipped)} {', '.join(sorted({key[1] for key in skipped}))} arcs of "
+                    f"{', '.join(sorted({key[0] for key in skipped}))}")
 
     report.append(f"corner {corner}")
-    report.append(f"  clock uncertainty {uncertainty:g} ps, late derate {derate:g}, output load {load:g} fF, "
-                  f"tolerance {ARC_TOLERANCE_PS:g} ps")
-    report.append(f"  {summary}")
+    report.append(f"  setup uncertainty {facts['setup_uncertainty']:g} ps, hold uncertainty "
+                  f"{facts['hold_uncertainty']:g} ps, derates {facts['late']:g} late and {facts['early']:g} early, "
+                  f"output load {facts['load']:g} fF, tolerance {ARC_TOLERANCE_PS:g} ps")
+    for line in summary:
+        report.append(f"  {line}")
     report.append("")
-    report.append(f"  {'port':<18} {'arc':<16} {'clock':<11} {'budget':>9} {'slack':>9} {'flat':>9} "
-                  f"{'model':>9} {'diff':>7}")
-    for port, arc, clock, budget, slack, expected, model, difference in sorted(rows, key=lambda row: -abs(row[7])):
-        report.append(f"  {port:<18} {arc:<16} {clock:<11} {budget:9.2f} {slack:9.2f} {expected:9.2f} "
-                      f"{model:9.2f} {difference:+7.2f}")
+    report.append(f"  {'arc':<20} {'port':<26} {'clock':<11} {'flat':>9} {'model':>9} {'diff':>7}  from")
+    for kind, name, clock, expected, model, difference, detail in sorted(rows, key=lambda row: -abs(row[5])):
+        report.append(f"  {kind:<20} {name:<26} {clock:<11} {expected:9.2f} {model:9.2f} {difference:+7.2f}  {detail}")
     if skipped:
-        report.append(f"  not compared: {', '.join(skipped)}")
+        report.append(f"  not compared: {', '.join(f'{key[0]} {key[1]}' for key in skipped)}")
     report.append("")
 
 
@@ -624,6 +733,19 @@ def run_session(pnr, check, corner, reports, views, extra=None):
     return code == 0
 
 
+def run_parser(pnr, source, log):
+    environment = dict(os.environ, VIEW_PARSE_ONLY=str(source))
+    try:
+        with open(log, "w") as handle:
+            code = subprocess.run(shlex.split(pnr) + ["flow/views.tcl"], stdout=handle, stderr=subprocess.STDOUT,
+                                  env=environment, timeout=SESSION_TIMEOUT_S).returncode
+    except (OSError, subprocess.TimeoutExpired) as error:
+        with open(log, "a") as handle:
+            handle.write(f"\n{error}\n")
+        return False
+    return code == 0
+
+
 def session_result(name, ok, log):
     result = Result(name)
     if not ok:
@@ -639,6 +761,7 @@ def check_all(args):
     layout = read_def(args.def_file)
     results = []
     report = ["Liberty model arcs against the flat timing of the block", ""]
+    pessimism = ["Largest pessimism of the delivered constraints against the block's own, by budget line (ps)", ""]
 
     result = Result("gds")
     check_gds(views / f"{DESIGN}.gds", layout, args.klayout_python, result, args.gds)
@@ -672,9 +795,15 @@ def check_all(args):
 
         for mode in MODES:
             result = session_result(f"sdc {mode} {corner}", design_ok[corner], log)
+            table = []
             check_sdc(views / f"{DESIGN}_{mode}_{corner}.sdc", reports / f"slack_{mode}_{corner}_own.txt",
-                      reports / f"readback_slack_{mode}_{corner}.txt", result)
+                      reports / f"readback_slack_{mode}_{corner}.txt", result, table)
             results.append(result)
+            pessimism.append(f"{mode} {corner}")
+            pessimism.append(f"  {'ports':<60} {'check':<5} {'count':>5} {'pessimism':>9}  port")
+            for group, side, count, amount, port in table:
+                pessimism.append(f"  {group:<60} {side:<5} {count:5d} {round(amount, 3) + 0.0:9.3f}  {port}")
+            pessimism.append("")
 
         liberty = views / f"{DESIGN}_{corner}.lib"
         ok_liberty = run_session(args.pnr, "liberty", corner, reports, views)
@@ -688,6 +817,7 @@ def check_all(args):
         results.append(result)
 
     (views / "timing_arcs.txt").write_text("\n".join(report) + "\n")
+    (views / "port_slacks.txt").write_text("\n".join(pessimism) + "\n")
     lines = []
     for result in results:
         lines += result.lines()
@@ -715,6 +845,7 @@ def self_test(args):
     for mode in MODES:
         shutil.copy(reports / f"slack_{mode}_{corner}_own.txt", bad_reports)
     outcomes = []
+    controls = []
 
     def expect_failure(case, result):
         outcomes.append((case, result))
@@ -755,8 +886,10 @@ def self_test(args):
     expect_failure("liberty cut short", result)
 
     # Liberty model with one setup arc 10 ps larger, for rising and falling data
-    port = next(line.split()[0] for line in open(reports / f"ports_{corner}.txt")
-                if not line.startswith("#") and line.split()[1] == "input" and line.split()[4] != "none")
+    ports_file = reports / f"ports_{corner}.txt"
+    model_sdc = reports / f"{DESIGN}_model_{corner}.sdc"
+    port = next(fields[1] for fields in (line.rstrip("\n").split("\t") for line in open(ports_file))
+                if fields[0] == "arc" and fields[2:4] == ["input", "max"] and fields[6] != "none")
     position = liberty_text.index("setup_rising", liberty_text.index(f'pin("{port}")'))
     changed = liberty_text
     for _ in range(2):
@@ -764,9 +897,21 @@ def self_test(args):
         changed = changed[:value.start(1)] + f"{float(value.group(1)) + 10:.2f}" + changed[value.end(1):]
         position = value.end()
     result = Result("liberty arcs")
-    check_arcs(changed, reports / f"ports_{corner}.txt", reports / f"{DESIGN}_model_{corner}.sdc", corner,
-               result, [])
+    check_arcs(changed, ports_file, model_sdc, corner, result, [])
     expect_failure(f"liberty with the setup arc of {port} 10 ps larger", result)
+
+    # Liberty model with one clock-to-output arc as the writer leaves it, without the late derate
+    late = model_constraints(model_sdc.read_text())["late"]
+    match = re.search(r'pin\("(\w+)"\) \{\n(?:(?!\s*pin\().*\n)*?\s*timing_type : rising_edge;\n'
+                      r'(?!\s*sdf_cond)((?:(?!\s*timing\(\)).*\n)*?)\s*\}\n\s*(?:timing\(\)|\})', liberty_text)
+    group = re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{\n)(.*?)(\})", lambda table: table.group(1) + re.sub(
+        r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) / late:.3f}", table.group(2)) + table.group(3),
+        match.group(2), flags=re.S)
+    underated = liberty_text[:match.start(2)] + group + liberty_text[match.end(2):]
+    result = Result("liberty arcs")
+    check_arcs(underated, ports_file, model_sdc, corner, result, [])
+    expect_failure(f"liberty with the clock-to-output arc of {match.group(1)} without derate", result)
+    del changed, underated
 
     # parasitics without one net that has loads
     spef_text = (views / f"{DESIGN}_{corner}.spef").read_text()
@@ -795,25 +940,56 @@ def self_test(args):
     expect_failure(f"netlist without {filler.group(1)}", result)
     bad_netlist.unlink()
 
-    # constraints with one budget 5 ps larger, and with the helper left in
+    # constraints with one port delay 5 ps optimistic, and with every input budget 5 ps pessimistic
     sdc_text = (views / f"{DESIGN}_func_{corner}.sdc").read_text()
-    budget = re.search(r"^set_input_delay -clock \S+ -max (\S+)", sdc_text, re.M)
-    bad_sdc = scratch / "budget.sdc"
-    bad_sdc.write_text(sdc_text[:budget.start(1)] + f"{float(budget.group(1)) + 5:.3f}" + sdc_text[budget.end(1):])
+    line = re.search(r"^set_input_delay -clock (\S+) -max (\S+) (\[get_ports .*\]|\$\w+)$", sdc_text, re.M)
+    target = line.group(3)
+    if target.startswith("$"):
+        target = re.search(rf"^set {re.escape(target[1:])} (\[get_ports .*\])$", sdc_text, re.M).group(1)
+    port = next(name for name in target[len("[get_ports "):-1].strip("{}").split() if not re.search(r"[*?]", name))
+    bad_sdc = scratch / "optimistic.sdc"
+    bad_sdc.write_text(sdc_text + f"set_input_delay -clock {line.group(1)} -max {float(line.group(2)) - 5:.3f} "
+                                  f"[get_ports {{{port}}}]\n")
     ok = run_session(args.pnr, "design", corner, bad_reports, views, {"VIEW_SDC_FUNC": str(bad_sdc)})
     result = session_result("sdc", ok, bad_reports / f"readback_design_{corner}.log")
-    check_sdc(bad_sdc, reports / f"slack_func_{corner}_own.txt", bad_reports / f"readback_slack_func_{corner}.txt", result)
-    expect_failure("sdc with one input budget 5 ps larger", result)
+    check_sdc(bad_sdc, reports / f"slack_func_{corner}_own.txt", bad_reports / f"readback_slack_func_{corner}.txt",
+              result)
+    expect_failure(f"sdc with the input delay of {port} 5 ps smaller", result)
+
+    bad_sdc = scratch / "pessimistic.sdc"
+    bad_sdc.write_text(re.sub(r"^(set_input_delay -clock \S+ -max )(\S+)",
+                              lambda match: f"{match.group(1)}{float(match.group(2)) + 5:.3f}", sdc_text, flags=re.M))
+    ok = run_session(args.pnr, "design", corner, bad_reports, views, {"VIEW_SDC_FUNC": str(bad_sdc)})
+    result = session_result("sdc", ok, bad_reports / f"readback_design_{corner}.log")
+    check_sdc(bad_sdc, reports / f"slack_func_{corner}_own.txt", bad_reports / f"readback_slack_func_{corner}.txt",
+              result)
+    expect_failure("sdc with every input budget 5 ps larger", result)
 
     helper_sdc = scratch / "helper.sdc"
     helper_sdc.write_text(sdc_text.replace("set_propagated_clock [all_clocks]", "source /opt/signoff/sdc.tcl", 1))
     result = Result("sdc")
-    check_sdc(helper_sdc, reports / f"slack_func_{corner}_own.txt", reports / f"readback_slack_func_{corner}.txt", result)
+    check_sdc(helper_sdc, reports / f"slack_func_{corner}_own.txt", reports / f"readback_slack_func_{corner}.txt",
+              result)
     expect_failure("sdc that sources the helper", result)
 
+    # the writer's budget parser, on a line that it can't resolve and on the shift mode's two-clock input
+    log = bad_reports / "parse_unparsed.log"
+    result = session_result("budget parser", run_parser(args.pnr, UNPARSED_CASE, log), log)
+    expect_failure(f"budget parser on {UNPARSED_CASE}", result)
+
+    log = bad_reports / "parse_shift.log"
+    ok = run_parser(args.pnr, "constraints/shift.sdc", log)
+    clocks = sorted(re.findall(r"^budget .*\bclock (\w+) add (\d) value \S+ ports \{\[get_ports scan_en\]\}$",
+                               log.read_text() if log.is_file() else "", re.M))
+    passed = ok and clocks == [("core_clk", "0"), ("core_clk", "0"), ("fabric_clk", "1"), ("fabric_clk", "1")]
+    controls.append(("budget parser on constraints/shift.sdc", passed))
+    print("self-test budget parser on constraints/shift.sdc: " + (
+        "read scan_en on core_clk, and on fabric_clk with -add_delay" if passed
+        else f"FAILED on a good file: scan_en read as {clocks}, parser {'ran' if ok else 'stopped'}"))
+
     shutil.rmtree(scratch)
-    missed = [case for case, result in outcomes if result.passed]
-    print(f"{len(outcomes) - len(missed)} passed, {len(missed)} failed")
+    missed = [case for case, result in outcomes if result.passed] + [case for case, passed in controls if not passed]
+    print(f"{len(outcomes) + len(controls) - len(missed)} passed, {len(missed)} failed")
     return not missed
 
 
