@@ -1,16 +1,17 @@
 name,figure,value
 illite_gpm,bench_cycles_per_cu32,32
 illite_gpm,bench_cycles_per_cu8,8
-illite_gpm,cell_area_um2,15544.9
+illite_gpm,bench_lanes,16
+illite_gpm,cell_area_um2,15545
 illite_gpm,core_area_um2,67649.3
 illite_gpm,die_area_um2,70043.7
-illite_gpm,excepted_endpoints,484
-illite_gpm,exceptions,14
+illite_gpm,excepted_endpoints,38036
+illite_gpm,exceptions,13
 illite_gpm,hold_slack_ns,0.008259
 illite_gpm,max_delays_ns,10.709
 illite_gpm,period_ns,0.709
-illite_gpm,power_mw,195.993
+illite_gpm,power_mw,196.42
 illite_gpm,setup_slack_ns,0.021219
 illite_gpm,synth_cells,84152
-illite_gpm,timed_endpoints,80174
-illite_gpm,wire_length_um,1.09622e+06
+illite_gpm,timed_endpoints,98950
+illite_gpm,wire_length_um,1.09625e+06
