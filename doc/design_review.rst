@@ -7,9 +7,10 @@ architecture or settled in the specification, and no requirement was eased.
 The table gives each case with its fix and the run or figure that covers it.
 
 Testbench runs are named by their ``+test`` argument. Every bench run named
-below passes in sign-off record 24, on the RTL and, in the gate-level
-simulation of the same record, on the synthesized and the routed netlist.
-Layout figures come from layout run 23 and sign-off record 24. Each bench entry
+below passes in sign-off records 24 and 27, on the RTL and, in the gate-level
+simulation of the same records, on the synthesized and the routed netlist.
+Layout figures come from layout run 23 and sign-off record 24, and hold for
+layout run 26 (run 23 with the scan enable repair, record 27). Each bench entry
 was checked against the sequence of that run in ``tb/illite_gpm_tb.sv`` and says
 what the run does.
 

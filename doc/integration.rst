@@ -4,8 +4,14 @@ Integration notes
 ``illite_gpm`` is delivered as one hard block for the decoder top. Signals are routed on M2 to
 M7, and the supply grid uses M1 to M9 with the block's supply pins on M9. Ports, registers and
 behaviour are defined in the interface document, and the construction of the block in the
-specification. Every figure in these notes was measured on layout run 23 and its whole sign-off
-run, record 24 (SIGNOFF PASS), unless a table names another source. The records are in ``runs/``.
+specification. The delivered layout is run 26, which is layout run 23 with two buffers added on
+the scan enable tree by a scripted repair and no other cell moved. Figures named for layout run 23
+and its whole sign-off run, record 24, hold for run 26 unless a table names run 26 or record 27:
+the sign-off of run 26 (record 27, SIGNOFF PASS) reads the same clock arrivals, functional port
+skew and functional slack as record 24, with the power on the workload at 196.4 mW instead of
+196.0 mW and the VDD drop at 11.5 mV instead of 11.6 mV. In the shift mode ``scan_en`` now reaches
+18,551 ``core_clk`` port registers, which spread up to 21.6 ps from the mean at SS against the
+shift mode's limit of 500 ps. The records are in ``runs/``.
 
 Outline and pins
 ----------------
@@ -296,21 +302,32 @@ four reset synchronizer flops, the four core port flops with an asynchronous res
 flops of the AHB front end that ``fabric_rst_n`` resets directly. ``make check-scan`` shifted
 2,086 bits through the chains of layout run 23 and found every chain as listed.
 
-In the shift mode ``scan_en`` is 1, which selects every scan input and holds every clock gate
-open. Both clocks run at 10 ns, chains 0 to 14 shift on ``core_clk`` and chain 15 on
-``fabric_clk``. The scan ports carry a budget of 3 ns each way against their domain's clock. The
-shift mode closes with a setup slack of +6.32 ns at SS. In the functional mode ``scan_en`` must be
-0, and the scan ports then carry the functional budget of 250 ps.
+In the shift mode both clocks run at 10 ns, chains 0 to 14 shift on ``core_clk`` and chain 15 on
+``fabric_clk``. The scan ports carry a budget of 3 ns each way against their domain's clock.
+``scan_en`` is timed as an input in this mode, with the same budget against both clocks: the
+tester must drive it no earlier than the mean register arrival and at most 3 ns after it, so that
+its tree to the scan inputs' select pins and to the clock gates' test enables is checked at the
+10 ns shift period. This covers the change from shift to capture and back in a stuck-at test,
+whose capture edge comes at the shift period. A capture at the functional period is not covered.
+In the functional mode ``scan_en`` must be 0, and the scan ports then carry the functional budget
+of 250 ps.
+
+The layout flow builds the scan enable tree with ``scan_en`` held at 0, so the release layout
+(layout run 26) is layout run 23 with a scripted repair of that tree: two BUFx2 cells now drive
+the seven scan inputs that hung on its first stages, one of which had missed hold at FF by 1.8 ps
+in the shift mode (``runs/26_scan_enable_eco.rst``). No other cell moved.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the routed database, one
-session for each mode and corner. ``scripts/check_views.py`` then reads every view back and
-compares it with the routed layout and with the block's own timing. The views of layout run 23
-passed all 17 read-back checks.
+``make views`` writes the hand-off views into ``build/views`` from the release layout, one
+session for each mode and corner and a third for each corner's timing model.
+``scripts/check_views.py`` then reads every view back and compares it with the routed layout and
+with the block's own timing. The views of layout run 26 passed all 17 read-back checks (``make
+views`` at commit ac8b63d, 3.7 minutes at 4 threads), and ``make views-self-test`` showed each
+comparison failing on a damaged view (12 cases).
 
-.. list-table:: Views of layout run 23
+.. list-table:: Views of layout run 26
    :header-rows: 1
    :widths: 26 30 44
 
@@ -327,35 +344,91 @@ passed all 17 read-back checks.
        the routed layout and a blockage on every routing layer
    * - ``illite_gpm.v``
      - netlist with the scan chains stitched
-     - read at each corner, 250,183 instances as in the database, and identical to the netlist
+     - read at each corner, 250,185 instances as in the database, and identical to the netlist
        that the layout equivalence step proves against the RTL
    * - ``illite_gpm_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics of the routed block, one corner a file
-     - read with the netlist, no partially annotated driver, and the 479 drivers without
-       parasitics drive no load
+     - read with the netlist, no partially annotated driver, and the drivers without parasitics
+       drive no load
    * - ``illite_gpm_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, one corner a file, each written in a session of its own
-     - read by the timer with all 544 ports, and each of the 400 setup and 70 clock-to-output
-       arcs within 3 ps of the block's flat timing
+     - read by the timer with all 544 ports, and every arc (951 a corner) within 1 ps of the
+       block's flat timing with its derates
    * - ``illite_gpm_func_SS.sdc`` to ``illite_gpm_shift_FF.sdc``
      - standalone constraints for each mode and corner, six files
-     - the block timed again with each, and the worst slack of every budget group within 1 ps of
-       that with the project's constraints
+     - every port timed again with each file, both checks, and none more than 0.1 ps more
+       optimistic than with the project's constraints
    * - ``cell_report.rst``
      - cell list and Vt mix of the routed block
      - written by ``scripts/cell_report.py``, which fails on a cell off the approved list, an
        SLVT share over 28% or hold buffers over 7% of the cell area
-   * - ``timing_arcs.txt``
-     - every port's model arc beside the flat timing, at each corner
+   * - ``timing_arcs.txt``, ``port_slacks.txt``
+     - every model arc and every port beside the flat timing, at each corner
      - written by the read-back
    * - ``views_check.txt``
      - the result of each read-back with its figures
      - written by the read-back
 
-The session logs, the constraints that the models were written with and the slack tables of the
-comparisons are kept in ``build/views/reports``. On run 23 the largest difference between a model
-arc and the flat timing is 0.81 ps (a clock-to-output arc at SS), and every budget group of the
-delivered constraints agrees with the project's constraints within 0.001 ps.
+Timing models
+~~~~~~~~~~~~~
+
+Every arc of the timing models carries the block's on-chip variation as the block's own timing
+applies it: 5% on cells and nets and 10% on the SRAMs, late on maximum times and early on minimum
+times, with the capture clock derated the other way in setup and hold checks. The clock tree arcs
+(``min_clock_tree_path``, ``max_clock_tree_path``) carry it too. The models carry no clock
+uncertainty. The writer derates setup, hold and period checks but not the clock-to-output and
+clock tree arcs, so ``flow/views.tcl`` scales those afterwards (1.05 for late arcs and 0.95 for
+early ones) and stops on any arc kind whose treatment it has not checked. The models are written
+from the delivered functional constraints without ``set_driving_cell``, because a model otherwise
+counts the driving cell of the clock port into every arc.
+
+The top must therefore exclude the block instance from its own derate and apply its own clock
+uncertainty. After its global ``set_timing_derate`` lines it sets a derate of 1.0 on the instance,
+early and late, for ``-cell_delay`` and for ``-cell_check``. Nets and clock buffers outside the
+block keep the top's derate. Without the exclusion the top derates the block's arcs a second time
+(5% on every arc). The rule was tried in a scratch OpenROAD session with a small top at TT, which
+reproduced the block's own slack on ``pred_valid`` exactly and on ``pred_ready`` within 0.3 ps.
+
+.. list-table:: Model arcs against the flat timing, largest difference in ps (layout run 26)
+   :header-rows: 1
+
+   * - Corner
+     - setup (401)
+     - hold (400)
+     - clock-to-output max (70)
+     - clock-to-output min (70)
+     - clock tree (8)
+     - minimum period (2)
+   * - SS
+     - +0.07
+     - +0.01
+     - +0.81
+     - -0.30
+     - 0.00
+     - +0.03
+   * - TT
+     - +0.04
+     - -0.01
+     - +0.44
+     - -0.25
+     - 0.00
+     - +0.16
+   * - FF
+     - +0.04
+     - 0.00
+     - +0.38
+     - -0.20
+     - 0.00
+     - +0.23
+
+The arcs are compared at the ports' zero input slew and 5 fF load. The two minimum pulse width
+arcs are not compared. ``core_rst_n`` appears as a recovery arc against ``core_clk`` and agrees
+with the flat recovery check, but the top must still treat the pin as asynchronous. A path that
+leaves the block and enters it again loses the block's clock reconvergence credit at the top and
+so reads pessimistic there.
+
+Delivered constraints
+~~~~~~~~~~~~~~~~~~~~~
 
 The project's ``constraints/func.sdc`` places each port budget at the mean register arrival
 through a procedure of the sign-off installation, which measures the arrival in the session that
@@ -365,22 +438,17 @@ delivered port delay counts from the ideal clock edge. It is the budget of
 ``constraints/func.sdc`` (or ``constraints/shift.sdc``) moved by the clock arrival at the
 register nearest the mean arrival at that corner, added for an input and taken off for an output.
 The late arrival serves an input maximum and an output minimum, the early arrival the other two.
-The clock reconvergence credit of the group's worst path is then taken into account, so that the
-worst port of each group shows the same slack as in the block's own timing. A group shares one
-credit, so its other ports can read a slightly different slack. When every port of run 23 was
-timed with both files in a scratch session (not part of ``make views``), at each corner and in both modes, a single port read at most 10.2 ps more
-pessimistic with the delivered file (the scan outputs at FF). The only optimistic reading was the
-hold check of 30 AHB-Lite outputs at TT, by 2.3 ps against more than 130 ps of hold slack.
+Each port then takes the clock reconvergence credit of its own worst path (4.4 to 18.6 ps on the
+outputs, none on the inputs), and the delay is rounded toward less slack. ``scan_en`` in the
+shift files has a delay against each clock.
 
-The timing models are written from the delivered functional constraints without
-``set_driving_cell``, because a model otherwise counts the driving cell of the clock port into
-every arc. Their setup arcs include the late derate of 5% on cells and nets, and the models carry
-no clock uncertainty, which the top applies itself. Their clock-to-output arcs are written
-without the late derate, so the top must apply the same late derate of 5% to the block's model.
-Read without it, each clock-to-output arc is 5% short, at SS by 20 to 22 ps on the stream ready
-and result outputs and by up to 29 ps on the AHB-Lite outputs (``timing_arcs.txt``).
+The read-back times every port with the delivered file and with the project's constraints, in both
+modes at every corner and for both checks, and fails if a port reads more than 0.1 ps more
+optimistic with the delivered file. On layout run 26 (1,084 port checks a file, 941 timed in the
+functional mode and 943 in the shift mode) no port reads more than 0.001 ps apart in either
+direction, so the delivered files carry no pessimism worth stating.
 
-.. list-table:: Cell list (``cell_report.rst`` of layout run 23)
+.. list-table:: Cell list (``cell_report.rst`` of layout run 26)
    :header-rows: 1
 
    * - Figure
@@ -396,7 +464,7 @@ and result outputs and by up to 29 ps on the AHB-Lite outputs (``timing_arcs.txt
      - 3.31%
      - under 7%
 
-.. list-table:: Vt mix (``cell_report.rst`` of layout run 23)
+.. list-table:: Vt mix (``cell_report.rst`` of layout run 26)
    :header-rows: 1
 
    * - Vt
@@ -410,18 +478,18 @@ and result outputs and by up to 29 ps on the AHB-Lite outputs (``timing_arcs.txt
      - 45 (3.58%)
      - 7.70%
    * - RVT
-     - 46,883 (46.53%)
+     - 46,885 (46.53%)
      - 46.15%
      - 1 (0.08%)
      - 0.11%
    * - SLVT
-     - 22,906 (22.74%)
+     - 22,906 (22.73%)
      - 15.54%
      - 1,211 (96.34%)
      - 92.20%
    * - All
-     - 100,751
-     - 15,283.3 um2
+     - 100,753
+     - 15,283.5 um2
      - 1,257
      - 261.6 um2
 

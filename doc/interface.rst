@@ -799,9 +799,14 @@ register. No CU starts later than 3 ``fabric_clk`` cycles after the pin falls,
 until ENABLE is written 1 again. A commit that had reached the core before the
 reset may complete, so the word may hold its old or its new value. The first
 transfer after
-``fabric_rst_n`` rises is accepted in its address phase, and in its data phase
-``ahb_hreadyout`` may stay low for at most 3 cycles while the rest of the slave
-leaves reset.
+``fabric_rst_n`` rises is accepted in its address phase and waits while the rest
+of the slave leaves reset. When ``fabric_rst_n`` is released on a rising edge of
+``fabric_clk`` and the address phase is taken at the next rising edge,
+``ahb_hreadyout`` is low for exactly 2 cycles of the data phase, after which a
+register access or a lower-half weight write ends OKAY. An address phase taken
+one edge later gets exactly 1 such cycle, and from the third edge after the
+release there are none. A transfer that gets ERROR has these cycles before its
+two-cycle ERROR response.
 
 Neither reset sets STATUS.MISMATCH, and neither reset makes one side see a
 request or an answer that the other side did not send. The registers that carry

@@ -78,12 +78,25 @@ weight access port, the weight read selects and the group tags.
 The first estimate gave 88,000 instances with 16 lanes, and LANES was to be 16
 or 8, whichever came nearer the required 80,000. A first synthesis above 100,000 would
 have made the lane field a hardened partition, because the sign-off machine
-takes about 110,000 cells in one level. Synthesis of netlist 4 gives 84,180
-cells (84,152 standard cells and the 28 SRAMs), 18,743 registers and 40,017 um2,
+takes about 110,000 cells in one level. Synthesis of netlist 4 gives 84,152
+standard cells and 28 SRAMs (84,180 instances), 18,743 registers and 40,017 um2,
 so LANES is 16 and the block is one flat level. The synthesized netlist is flat,
 so only registers are counted per unit. After placement, clock tree and repair,
 layout run 23 holds 102,008 standard cells besides the SRAMs, with 10,337 tap
 cells and 137,810 fill and decap cells.
+
+The lanes run in lock step. Every lane of a channel takes its beat, its valid
+bit and its first and last flags from the same broadcast registers, so the valid
+chain of each lane equals that of lane 0. A lane never stalls, because a CU
+starts only when the result queue has room for its result. Only lane 0's
+``cost_valid`` leaves the lane field (``grp_valid``), and the rank unit takes
+every lane's cost in the cycle it marks. The ``cost_valid`` of another lane is
+read only by that lane's pipeline clock-gate enable and by the assertion that
+holds the lanes in step. It keeps the lane's pipeline clock on for one edge
+after a pass, when no beat is in the lane, and that edge loads only stages whose
+data is no longer used: the accumulator holds because ``valid_e7`` is 0, and
+each live beat is captured under its own valid bit. A lane's last-beat flag
+therefore changes no result at the ports, only the clocking of that one edge.
 
 Cycle schedule
 --------------
@@ -468,14 +481,22 @@ global placement. No chain ends on the first stage of a synchronizer, so a
 metastable stage never drives a scan output directly. The reset synchronizer
 flops and the asynchronous-reset port flops have no scan twin in the library
 and stay off the chains. The clock gates take ``scan_en`` on their test enable.
-In the shift mode both clocks run at 10 ns with ``scan_en`` at 1.
+In the shift mode both clocks run at 10 ns and ``scan_en`` is timed as an input
+with the shift budget of the scan ports, 0 to 3 ns after the mean register
+arrival of either clock. Its tree to the scan inputs' select pins and the clock
+gates' test enables is so checked at 10 ns, which covers the change from shift
+to capture of a stuck-at test. In the functional mode ``scan_en`` is held at 0.
 
 Layout run 23 stitched 18,730 flops. Chains 0 to 14 hold 1,236 or 1,237 flops
 each and chain 15 holds 183. The 13 flops left off the chains are the four
 reset synchronizer flops, the four core port flops and the five flops of the AHB
 front end. The scan shift simulation (``make check-scan``) passes on every chain
-of layout run 23, and the shift mode closes with +6.32 ns of setup slack at SS
-(sign-off record 24).
+of layout run 26. The layout flow builds the scan enable tree with ``scan_en``
+held at 0, and a scripted stage on the routed database then buffers the scan
+enable pins that miss hold in the shift mode: layout run 26 is run 23 with two
+such buffers. The shift mode closes with +5.25 ns of setup slack at SS on the
+scan enable tree, and its hold slack on the scan enable pins is +19.2 ps at FF
+(sign-off record 27 and a session on its parasitics).
 
 Floorplan
 ---------

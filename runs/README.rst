@@ -16,7 +16,7 @@ The runs used four netlists, as the RTL changed between them:
    :header-rows: 1
 
    * - Netlist
-     - Cells
+     - Instances, SRAMs included
      - Registers
      - Area (um2)
    * - 1
@@ -32,7 +32,7 @@ The runs used four netlists, as the RTL changed between them:
      - 18,743
      - 39,954
    * - 4
-     - 84,180
+     - 84,180 (84,152 standard cells and 28 SRAMs)
      - 18,743
      - 40,017
 
@@ -300,6 +300,36 @@ The runs used four netlists, as the RTL changed between them:
      - 0
      - 43,936
      - `25 <25_release.rst>`_
+   * - 26
+     - 4
+     - run 23 rebuilt from a clean clone, with the scan enable repair on the routed database
+     - 15.8
+     - 0
+     - 8.4
+     - 0
+     - 0
+     - 43,936
+     - `26 <26_scan_enable_eco.rst>`_
+   * - 27
+     - 4
+     - sign-off of run 26, ``scan_en`` timed in the shift mode
+     - 21.2
+     - 0
+     - 8.3
+     -
+     - 0
+     - 43,936
+     - `27 <27_signoff_run26.rst>`_
+   * - 28
+     - 4
+     - release run on run 26
+     - 21.2
+     - 0
+     - 8.3
+     -
+     - 0
+     - 43,936
+     - `27 <27_signoff_run26.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.
