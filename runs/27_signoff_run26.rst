@@ -74,3 +74,26 @@ The own checks after the run gave the same figures as after record 24: 0 cells o
 list, SLVT 23.64% of logic instances, hold buffers 3.31% of the cell area, core clock insertion
 172.6 to 290.6 ps at SS, all 16 chains shifting in ``make check-scan`` and no unknown control
 output in ``make check-reset``.
+
+Release run
+-----------
+
+The sign-off command then ran with the release bars (``--release``, record 28) on the same build,
+with the tree at commit 2bf4a31, which carries this record's figures in ``runs/signoff.csv``. It
+took 72 minutes at 8 cores and wrote into a folder of its own, so that this record's run folder
+stayed intact. The own checks ran again after it and passed.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 893 s
+   PASS  slack        48 of 48 items passed, 949 s
+   PASS  ir           2 of 2 items passed, 3225 s
+   PASS  drc          3 of 3 items passed, 4336 s
+   PASS  mutants      2 of 2 items passed, 4429 s
+   PASS  clocks       16 of 16 items passed, 4559 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS illite_gpm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The report marks the run as a release run, and the record check passed with all 18 figures.
