@@ -9,3 +9,6 @@ PNR = laypnr -no_init -exit
 PNR_PYTHON = openroad -no_init -exit
 SIM = poppy
 EQUIV = eqcheck
+
+# sequential equivalence of the rank unit against a faulty clock gate, with free registers
+PROVE_EQUIV = tools/prove_rank_gates.sh
