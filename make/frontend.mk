@@ -157,3 +157,47 @@ bench-lanes8:
 	  echo "$$run with 8 lanes: BENCH PASS"; \
 	done
 	$(if $(filter workload,$(BENCH_LANES8_RUNS)),@grep -h '^FIGURE' $(BENCH_LANES8_DIR)/workload.log)
+
+# synthesis at eight lanes, the other legal size, into a folder of its own
+LANES8_DIR ?= build/synth_lanes8
+LANES8_NETLIST := $(LANES8_DIR)/illite_gpm.v
+
+.PHONY: synth-lanes8
+synth-lanes8: $(LANES8_NETLIST)
+
+$(LANES8_NETLIST): $(RTL) design.json $(SYNTH_SCRIPT) $(FUNC_SDC) $(LIB_DIR)/approved.txt
+	@mkdir -p $(LANES8_DIR)
+	$(SYNTH) $(SYNTH_SCRIPT) $(LANES8_DIR) $(LIB_DIR) $(FUNC_SDC) 8 $(SYNTH_THREADS) $(RTL) \
+	  > $(LANES8_DIR)/synth.log 2>&1 || (tail -20 $(LANES8_DIR)/synth.log; exit 1)
+	@grep -h '^cells\|^registers\|^area' $(LANES8_DIR)/results.txt
+	@grep -o '^ *fakeram_256x[0-9]* [^ ]*' $@ | sort -k1,1 -k2V | tee $(LANES8_DIR)/srams.txt
+
+# The surviving clock-gate mutants 2 and 95 of the rank unit are proved to change no valid result.
+# The other runs put visible faults on the same gates and pass only when a check catches them.
+FORMAL_DIR ?= build/formal
+FORMAL_UNIT := $(addprefix rtl/,gpm_clock_gate.sv gpm_compare_exchange.sv gpm_sort16.sv gpm_merge32.sv \
+  gpm_merge_keep32.sv gpm_rank.sv)
+FORMAL_INPUTS := $(FORMAL_UNIT) $(wildcard formal/*.py formal/*.sh formal/*.sv formal/*.v)
+
+# module, stage, fault, then the steady and flush verdicts that must come out
+FORMAL_RUN_mutant2 := gpm_sort16 0 reset-low proved proved
+FORMAL_RUN_mutant95 := gpm_merge32 2 reset-term-high proved proved
+FORMAL_RUN_sort_enable_low := gpm_sort16 0 enable-low disproved any
+FORMAL_RUN_merge_enable_low := gpm_merge32 2 enable-low disproved any
+FORMAL_RUN_sort_reset_high := gpm_sort16 0 reset-high any disproved
+FORMAL_RUNS := mutant2 mutant95 sort_enable_low merge_enable_low sort_reset_high
+
+.PHONY: prove-mutants
+prove-mutants: $(foreach run,$(FORMAL_RUNS),$(FORMAL_DIR)/$(run)/result.txt)
+	@for run in $(FORMAL_RUNS); do echo "$$run: $$(tr '\n' ';' < $(FORMAL_DIR)/$$run/result.txt)"; done
+
+$(FORMAL_DIR)/%/result.txt: $(FORMAL_INPUTS)
+	@mkdir -p $(FORMAL_DIR)
+	formal/check_mutant.sh $(FORMAL_DIR)/$* $(FORMAL_RUN_$*) > $(FORMAL_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(FORMAL_DIR)/$*.log; exit 1; }
+
+# the same two mutants through the equivalence checker, which fails where it gives no proof
+.PHONY: prove-mutants-equiv
+prove-mutants-equiv:
+	$(PROVE_EQUIV) $(FORMAL_DIR)/equiv/mutant2 $(wordlist 1,3,$(FORMAL_RUN_mutant2)) observed
+	$(PROVE_EQUIV) $(FORMAL_DIR)/equiv/mutant95 $(wordlist 1,3,$(FORMAL_RUN_mutant95)) observed
