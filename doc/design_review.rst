@@ -130,10 +130,11 @@ what the run does.
        more than 256 weight words, so 20 to 24 weight SRAMs.
      - minor
      - LANES is 8 or 16.
-     - Synthesis at 16 lanes gives 84,180 cells and 18,743 registers
-       (netlist 4). Elaboration and simulation of the RTL at 8 lanes are
-       not run. Only the reference model's 8-lane weight mapping is tested
-       (``tests/test_model.py``).
+     - Synthesis at 16 lanes gives 84,152 standard cells, 28 SRAMs and
+       18,743 registers (netlist 4). At 8 lanes ``make synth-lanes8`` gives
+       64,416 standard cells, 28 SRAMs and 14,800 registers, and ``make
+       bench-lanes8`` passes six bench runs with 16 and 64 cycles per 8x8
+       and 32x32 CU. Pass.
    * - R11
      - A descriptor queue in the west strip, 345 um from its east port,
        misses the 355 ps port budget by 70 to 155 ps.

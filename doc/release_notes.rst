@@ -1,14 +1,110 @@
 Release notes
 =============
 
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - commit
+     - layout run
+     - sign-off records
+   * - 1.0
+     - ee2a835
+     - 23
+     - 24 (whole run), 25 (release run)
+   * - 1.0.1
+     - 2bf4a31
+     - 26 (run 23 with the scan enable repair)
+     - 27 (whole run), 28 (release run)
+
+A release is named by the commit at which its release run ran. The repository keeps no tags.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 corrects the hand-off of release 1.0 on the same RTL and the same layout. Layout run
+26 is layout run 23, rebuilt unchanged by ``make signoff`` from a clean clone at commit b0ac1fb,
+with a scripted repair of the scan enable tree on the routed database. Its whole sign-off run
+(record 27) and the release run (record 28, on the same build at commit 2bf4a31) both read SIGNOFF
+PASS in both modes at SS, TT and FF, with an empty list of open items. The commits after b0ac1fb
+change no input of the flow or of the sign-off run.
+
+Changes from release 1.0:
+
+* The shift mode times ``scan_en`` as an input with the shift budget (0 to 3 ns against the mean
+  register arrival of both clocks), so the scan enable tree is checked at 10 ns. One scan input
+  at the root of the tree then missed hold at FF by 1.8 ps. ``make eco-shift`` buffers the late
+  pins of each driver on the routed database (two BUFx2 cells, no cell moved), and the sign-off
+  configuration ``signoff/illite_gpm_eco.toml`` holds run 23 frozen. The worst scan enable hold
+  is now +19.2 ps at FF, and the shift setup slack +5.25 ns at SS.
+* Every arc of the timing models carries the block's OCV (5% on cells and nets, 10% on the
+  SRAMs). The top excludes the block instance from its own derate and applies its own clock
+  uncertainty (``doc/integration.rst``). The read-back compares every arc at SS, TT and FF with
+  the flat timing within 1 ps.
+* The delivered constraints take a clock reconvergence credit for each port. The read-back
+  compares every port in both modes at every corner and for both checks, and no port reads more
+  than 0.001 ps apart from the project's constraints on run 26.
+* The first AHB-Lite transfer after a fabric reset released on a ``fabric_clk`` edge waits
+  exactly 2 cycles, as the interface now states, and the bench checks it after every fabric reset.
+* The bench takes the lane count only from INFO and checks the exact cycle counts for it.
+  ``make bench-lanes8`` runs it on the design elaborated with eight lanes, in the test command.
+* The layout settings take the platform from ``$FLOW_HOME`` and stop when it is unset.
+* ``make synth-lanes8`` synthesizes the design with eight lanes: 64,416 standard cells and 28
+  SRAMs (12 template, 16 weight), 14,800 registers.
+* ``make prove-mutants`` proves that the two surviving rank clock-gate mutants change no valid
+  result.
+* Cell counts are given as the sign-off command reports them: 84,152 standard cells and 28 SRAMs
+  (84,180 instances).
+
+.. list-table:: Layout run 26, sign-off record 27 and own checks
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack at SS, TT, FF (709 ps)
+     - +21.2, +121.1, +162.5 ps
+   * - hold slack at SS, TT, FF, both modes
+     - +28.2, +16.1, +8.3 ps
+   * - setup slack in scan shift at SS (10 ns)
+     - +5.25 ns
+   * - power on the workload at TT
+     - 196.4 mW (SRAMs 164.3 mW)
+   * - static drop, VDD and VSS (limit 3%)
+     - 1.65% and 1.70%
+   * - synthesized standard cells, placed standard cells, SRAMs
+     - 84,152, 102,010, 28
+   * - SLVT share of logic instances (limit 28%), hold buffers (limit 7% of cell area)
+     - 23.6%, 3.3%
+   * - coverage and mutants
+     - 97.0% of lines, 96.5% of branches, 29 of 30 and 18 of 20 mutants
+
+Known limits of release 1.0.1:
+
+* SRAM timing rests on the kit's typical-only views with a 10% derate, and SRAM power on those views
+  and the specification's figure for each SRAM, so every figure that crosses an SRAM, the power and
+  the static drop are estimates.
+* The sign-off LVS on ASAP7 traces metal and vias to the cells' pins and extracts no device, and
+  the DRC samples 148 of the die's 740 windows.
+* The RTL check leaves 192 of 59,151 compare points to 20,000 random cycles.
+* Three mutants survive. The two rank clock-gate mutants are proved by ``make prove-mutants`` to
+  change no valid result, for resets of at least 13 edges. Lane 3's last-beat bit has neither a
+  test nor a proof, and the specification gives the lock-step rule that hides it.
+* With eight lanes the design is synthesized and simulated, but not laid out.
+* ``u_ram_p0_b0_a0`` is clocked 40 ps, not 60 ps, before the mean register arrival.
+* A capture at the functional period after a shift is not timed: ``scan_en`` is timed at 10 ns.
+* The models' arcs are compared at zero input slew and 5 fF, and their two minimum pulse width
+  arcs are not compared.
+* The static drop assumes ideal supplies at the 221 VDD and 226 VSS feed points of
+  ``signoff/feed_points.toml``, which the top must provide.
+
 Release 1.0
 -----------
 
-Release 1.0 of ``illite_gpm`` is layout run 23 of the frozen RTL (netlist 4), tagged ``v1.0``. The
+Release 1.0 of ``illite_gpm`` is layout run 23 of the frozen RTL (netlist 4), at commit ee2a835. The
 layout was built by ``make signoff`` from a clean clone at commit 1241150. Its whole sign-off run
 (record 24) and the release run with the release bars (record 25, on the same build at commit
 ddcbe60) both read SIGNOFF PASS in both modes at SS, TT and FF, with an empty list of open items.
-The commits after 1241150 up to the tag add the hand-off view checks, the worst-path tables, the
+The commits after 1241150 up to ee2a835 add the hand-off view checks, the worst-path tables, the
 test command's installs, documents and run records, and change no input of the flow or of the
 sign-off run.
 
@@ -63,8 +159,8 @@ Figures
      - 1.65% and 1.70%
    * - die
      - 368.496 x 190.080 um (70,044 um2)
-   * - synthesized cells, placed standard cells, SRAMs
-     - 84,180, 102,008, 28
+   * - synthesized standard cells, placed standard cells, SRAMs
+     - 84,152, 102,008, 28
    * - SLVT share of logic instances (limit 28%), hold buffers (limit 7% of cell area)
      - 23.6%, 3.3%
    * - coverage and mutants

@@ -98,6 +98,11 @@ data is no longer used: the accumulator holds because ``valid_e7`` is 0, and
 each live beat is captured under its own valid bit. A lane's last-beat flag
 therefore changes no result at the ports, only the clocking of that one edge.
 
+With LANES = 8 (``make synth-lanes8``) synthesis gives 64,416 standard cells and 28 SRAMs: the
+same 12 template SRAMs and two weight SRAMs in each lane. It has 14,800 registers. The bench
+reads the lane count from INFO and runs on that design (``make bench-lanes8``), where back-to-back
+8x8 and 32x32 CUs take 16 and 64 cycles.
+
 Cycle schedule
 --------------
 

@@ -80,7 +80,7 @@ Release run
 
 The sign-off command then ran with the release bars (``--release``, record 28) on the same build,
 with the tree at commit 2bf4a31, which carries this record's figures in ``runs/signoff.csv``. It
-took 72 minutes at 8 cores and wrote into a folder of its own, so that this record's run folder
+took 76 minutes at 8 cores and wrote into a folder of its own, so that this record's run folder
 stayed intact. The own checks ran again after it and passed.
 
 .. code-block:: text
