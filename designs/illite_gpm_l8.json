@@ -26,6 +26,7 @@
   "rtl/gpm_toggle_sync.sv",
   "rtl/gpm_weight_bridge_fabric.sv",
   "rtl/gpm_weight_bridge_core.sv",
+  "rtl/gpm_revision.sv",
   "rtl/gpm_ahb_slave.sv",
   "rtl/gpm_config.sv",
   "rtl/illite_gpm.sv"

@@ -1,5 +1,6 @@
 module gpm_ahb_slave #(
-  parameter int LANES = 16
+  parameter int LANES    = 16,
+  parameter int REVISION = 0
 ) (
   input  logic        clk,
   input  logic        arst_n,
@@ -88,6 +89,13 @@ module gpm_ahb_slave #(
 
   logic        mismatch;
   logic [31:0] weight_rdata;
+  logic [7:0]  revision;
+
+  gpm_revision #(
+    .VALUE (8'(REVISION))
+  ) u_revision (
+    .revision (revision)
+  );
 
   // address phase decode
   assign accept           = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -257,7 +265,7 @@ module gpm_ahb_slave #(
       end else if (is_status) begin
         ahb_hrdata[2:0] = {core_reset, busy, mismatch};
       end else if (is_info) begin
-        ahb_hrdata[15:0] = {SRAM_COUNT, 8'(LANES)};
+        ahb_hrdata[23:0] = {revision, SRAM_COUNT, 8'(LANES)};
       end else if (is_weight) begin
         ahb_hrdata = weight_rdata;
       end

@@ -1,5 +1,6 @@
 module gpm_config #(
   parameter int LANES        = 16,
+  parameter int REVISION     = 0,
   parameter int WACC_LATENCY = 3
 ) (
   input  logic        fabric_clk,
@@ -97,7 +98,8 @@ module gpm_config #(
   );
 
   gpm_ahb_slave #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .REVISION (REVISION)
   ) u_slave (
     .clk            (fabric_clk),
     .arst_n         (fabric_arst_n),

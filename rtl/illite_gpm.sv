@@ -1,9 +1,15 @@
 module illite_gpm #(
   // a product sets the lane count by define, since benches instantiate the block without overrides
 `ifdef GPM_LANES
-  parameter int LANES = `GPM_LANES
+  parameter int LANES = `GPM_LANES,
 `else
-  parameter int LANES = 16
+  parameter int LANES = 16,
+`endif
+  // the metal revision of the layout, 0 for a base layout
+`ifdef GPM_REVISION
+  parameter int REVISION = `GPM_REVISION
+`else
+  parameter int REVISION = 0
 `endif
 ) (
   input  logic         core_clk,
@@ -336,7 +342,8 @@ module illite_gpm #(
 
   // configuration and crossings
   gpm_config #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .REVISION (REVISION)
   ) u_config (
     .fabric_clk     (fabric_clk),
     .fabric_arst_n  (fabric_rst_n),
