@@ -56,6 +56,12 @@ set core_area [expr {($cell_area + $scan_growth + $macro_area) * 100.0 / $floorp
 set core_height [expr {max(sqrt($core_area / $floorplan(aspect)), $column_height + $halo)}]
 set core_height [snap_up $core_height $floorplan(snap_y)]
 set core_width [snap [expr {$core_area / $core_height}] $floorplan(snap_x)]
+
+# a frozen outline wins over the one computed from the netlist
+if {[info exists floorplan(core)]} {
+  puts [format "outline from the netlist %.3f x %.3f um, frozen outline %s um" $core_width $core_height $floorplan(core)]
+  lassign $floorplan(core) core_width core_height
+}
 set aspect [expr {$core_width / $core_height}]
 set utilization [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 
@@ -63,6 +69,9 @@ puts [format "cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area 
 puts [format "core %.3f x %.3f um, aspect %.2f, utilization %.1f %%" $core_width $core_height $aspect $utilization]
 if {$aspect < $floorplan(aspect_min) || $aspect > $floorplan(aspect_max)} {
   error "core aspect [format %.2f $aspect] is outside $floorplan(aspect_min) to $floorplan(aspect_max)"
+}
+if {abs($utilization - $floorplan(utilization)) > $floorplan(utilization_tolerance)} {
+  error "utilization [format %.1f $utilization] % is more than $floorplan(utilization_tolerance) points from $floorplan(utilization) %"
 }
 
 # regions west to east

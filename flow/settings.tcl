@@ -42,6 +42,11 @@ set route(clock_top) M7
 # floorplan
 # Standard cells (with the scan flop growth) plus macros fill this share of the core.
 set floorplan(utilization) 62.0
+set floorplan(utilization_tolerance) 2.0
+
+# The outline was frozen with the RTL (netlist 4), and the revision field and later netlists are
+# measured against it, because the die goal was set from it.
+set floorplan(core) {364.176 185.760}
 set floorplan(aspect) 2.0
 set floorplan(aspect_min) 1.8
 set floorplan(aspect_max) 2.2
