@@ -72,7 +72,7 @@ $(PNR_DIR)/1_pdn.odb: $(STAMPS)/pdn.sha | $(PNR_DIR)/1_floorplan.odb
 .PHONY: place
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
 
-$(STAMPS)/place.sha: $(STAMPS)/pdn.sha $(FUNC_SDC) $(FLOW_COMMON) flow/place.tcl scripts/scan_stitch.tcl
+$(STAMPS)/place.sha: $(STAMPS)/pdn.sha $(FUNC_SDC) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl scripts/scan_stitch.tcl
 
 $(PNR_DIR)/2_place.odb: $(STAMPS)/place.sha | $(PNR_DIR)/1_pdn.odb
 	@mkdir -p $(LOGS)

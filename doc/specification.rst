@@ -647,6 +647,451 @@ over the lane field and 40 um apart elsewhere, 221 points on VDD and 226 on VSS
 (``signoff/feed_points.toml``). The sign-off drop analysis of record 24 uses
 these points and meets the limit, so the pitches stand.
 
+Spare cells
+-----------
+
+Spare cells let a logic fix after tapeout change metal only. They are placed in
+clusters, and each cluster holds the cells below, all of the approved list and
+RVT, so that no spare adds to the SLVT share.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 2
+     - inversion, and with NAND2 or NOR2 any AND or OR
+   * - ``NAND2x1``
+     - 2
+     - any two-input function, with the inverters
+   * - ``NOR2x1``
+     - 2
+     - the same, and a synchronous reset term
+   * - ``BUFx2``
+     - 1
+     - a repeater on a long ECO net
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-way multiplexer or an and-or term in one cell
+   * - ``XOR2x1``
+     - 1
+     - comparison and parity
+   * - ``SDFHx1``
+     - 1 (2 in the east strip)
+     - a new register, the design's own scan flop
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster low
+
+A cluster takes about 1.5 um2. The 16-lane block has 82 clusters (1,000 cells)
+and the derivative 72 (888 cells), 0.8% and 1.0% of their placed
+standard-cell area. Every input of a spare, the flop's D, SI,
+SE and CLK pins included, is on the cluster's tie net, and every output is open.
+The gates and the tie cell are ``dont_touch``, so that repair and clock tree
+synthesis leave them as inserted. The flops are left free, because a
+``dont_touch`` flop stops the clock tree builder. With CLK tied low they are on
+no clock tree, and they are inserted after the chains are stitched, so they are
+in no scan chain.
+
+The placement stage inserts the clusters after global placement and before
+legalization. It finds the regions that hold standard cells from the macros'
+boxes and halos: the full-height strips between macro columns (the ingress
+strip, the three store channels, the two lane channels and the east strip) and
+the middle row above each group of abutting macro columns. Clusters lie on
+lines along the long side of each region, at equal steps of no more than 30 um.
+A logic cell at a distance a across the line and b along it from its nearest
+cluster is within reach when a^2 + b^2 <= r^2. The reach is R = 20 um, and r is
+R less 2.5 um for the spread of a cluster's cells after legalization, so
+r = 17.5 um. With n lines across a region of width w, a = w / 2n, and the step
+along a line is the smaller of 30 um and 2 sqrt(r^2 - a^2). Each region takes
+the n that needs the fewest clusters. The 16-lane lane channels (39.42 um of
+free width) and east strip (49.02 um) get two lines, the derivative's east strip
+(76.45 um) three, and every other region one. The first derivation, without
+the 2.5 um, left five port buffers in a corner of the derivative's east strip
+up to 20.5 um from a spare. The reach is set by the ECO that uses a spare:
+20 um of wire on M2 to M4 adds a few femtofarads and a few picoseconds to a
+gate at SS, so a spare in reach behaves like the gate it replaces.
+
+A used spare flop is clocked from a free-running leaf net of the domain it
+serves, never from a gated branch, and takes that domain's synchronous reset
+through spare gates. The ``fabric_clk`` logic (the AHB-Lite slave and the
+fabric side of the weight bridge) sits in the east strip, so every east strip
+cluster holds a second flop for ``fabric_clk`` use. All other flops are counted
+for ``core_clk``. A spare cell that an ECO uses is no longer spare, so each ECO
+record states which spares it took. The counts per region and kind are given
+below, and ``make check-spares`` checks them on the final layout.
+
+.. list-table:: Spare cells of illite_gpm
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - INVx2
+     - NAND2x1
+     - NOR2x1
+     - BUFx2
+     - AOI22x1
+     - OAI22x1
+     - XOR2x1
+     - SDFHx1 ``core_clk``
+     - SDFHx1 ``fabric_clk``
+     - TIELOx1
+   * - ingress
+     - 7
+     - 14
+     - 14
+     - 14
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 0
+     - 7
+   * - store0
+     - 7
+     - 14
+     - 14
+     - 14
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 0
+     - 7
+   * - store1
+     - 7
+     - 14
+     - 14
+     - 14
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 0
+     - 7
+   * - store2
+     - 7
+     - 14
+     - 14
+     - 14
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 0
+     - 7
+   * - lane0
+     - 14
+     - 28
+     - 28
+     - 28
+     - 14
+     - 14
+     - 14
+     - 14
+     - 14
+     - 0
+     - 14
+   * - lane1
+     - 14
+     - 28
+     - 28
+     - 28
+     - 14
+     - 14
+     - 14
+     - 14
+     - 14
+     - 0
+     - 14
+   * - east
+     - 16
+     - 32
+     - 32
+     - 32
+     - 16
+     - 16
+     - 16
+     - 16
+     - 16
+     - 16
+     - 16
+   * - middle0
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+   * - middle1
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2
+   * - middle2
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2
+   * - middle3
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2
+   * - middle4
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2
+   * - middle5
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+   * - Total
+     - 82
+     - 164
+     - 164
+     - 164
+     - 82
+     - 82
+     - 82
+     - 82
+     - 82
+     - 16
+     - 82
+
+.. list-table:: Spare cells of illite_gpm_l8
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - INVx2
+     - NAND2x1
+     - NOR2x1
+     - BUFx2
+     - AOI22x1
+     - OAI22x1
+     - XOR2x1
+     - SDFHx1 ``core_clk``
+     - SDFHx1 ``fabric_clk``
+     - TIELOx1
+   * - ingress
+     - 6
+     - 12
+     - 12
+     - 12
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 0
+     - 6
+   * - store0
+     - 6
+     - 12
+     - 12
+     - 12
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 0
+     - 6
+   * - store1
+     - 6
+     - 12
+     - 12
+     - 12
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 0
+     - 6
+   * - store2
+     - 6
+     - 12
+     - 12
+     - 12
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 0
+     - 6
+   * - lane0
+     - 7
+     - 14
+     - 14
+     - 14
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 0
+     - 7
+   * - lane1
+     - 7
+     - 14
+     - 14
+     - 14
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - 0
+     - 7
+   * - east
+     - 24
+     - 48
+     - 48
+     - 48
+     - 24
+     - 24
+     - 24
+     - 24
+     - 24
+     - 24
+     - 24
+   * - middle0
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+   * - middle1
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2
+   * - middle2
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2
+   * - middle3
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2
+   * - middle4
+     - 2
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+     - 0
+     - 2
+   * - middle5
+     - 1
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 1
+   * - Total
+     - 72
+     - 144
+     - 144
+     - 144
+     - 72
+     - 72
+     - 72
+     - 72
+     - 72
+     - 24
+     - 72
+
 Clocking
 --------
 

@@ -116,6 +116,27 @@ set scan(chain_file) $pnr_dir/scan_chains.txt
 # placement
 set place(density) 0.60
 set place(seed) 1
+set place(revision_tie_offset) 6.0
+
+# spare cells
+# Clusters lie on lines along each region at no more than the pitch, with enough lines across a wide
+# region that every point is within the reach (derived in the specification).
+set spares(gates) {
+  INVx2_ASAP7_75t_R inv 2
+  NAND2x1_ASAP7_75t_R nand2 2
+  NOR2x1_ASAP7_75t_R nor2 2
+  BUFx2_ASAP7_75t_R buf 1
+  AOI22x1_ASAP7_75t_R aoi22 1
+  OAI22x1_ASAP7_75t_R oai22 1
+  XOR2x1_ASAP7_75t_R xor2 1
+}
+set spares(flop) SDFHx1_ASAP7_75t_R
+set spares(tie) TIELOx1_ASAP7_75t_R
+set spares(flop_domains) {core}
+set spares(east_flop_domains) {core fabric}
+set spares(pitch) 30.0
+set spares(reach) 20.0
+set spares(cluster_margin) 2.5
 
 # clock tree
 # Clock cells are SLVT buffers, which keep the insertion delay across the macro field within its limit.

@@ -43,7 +43,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # own target checks
-.PHONY: check-cells check-reset check-scan check-hold check-insertion checks
+.PHONY: check-cells check-reset check-scan check-hold check-insertion check-spares check-spares-self-test checks
 check-cells: $(NETLIST)
 	$(PYTHON) scripts/check_cells.py $(NETLIST)
 	$(PYTHON) scripts/check_cells.py $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(PNR_DIR)/2_place.def) \
@@ -65,7 +65,19 @@ check-insertion:
 	INSERTION_DEF=$(LAYOUT_DIR)/final.def INSERTION_SPEF=$(LAYOUT_DIR)/final.spef \
 	  INSERTION_REPORT=$(BUILD)/checks/clock_insertion_sinks.txt $(PNR_PYTHON) scripts/clock_insertion.tcl
 
-checks: check-cells check-reset check-scan check-hold check-insertion check-floorplan
+# spare cells of the release layout, or of the placed one before routing
+SPARES_DEF = $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(PNR_DIR)/2_place.def)
+SPARES_ARGS = $(SPARES_DEF) --cell $(CELL) --chains $(dir $(SPARES_DEF))scan_chains.txt
+SPARES_DIR ?= $(BUILD)/checks/spares
+
+check-spares:
+	$(PYTHON) scripts/check_spares.py $(SPARES_ARGS)
+
+# broken copies of the same layout go to SPARES_DIR, and each must fail
+check-spares-self-test:
+	$(PYTHON) scripts/check_spares.py --self-test $(SPARES_ARGS) --work $(SPARES_DIR)
+
+checks: check-cells check-reset check-scan check-hold check-insertion check-floorplan check-spares
 
 # full sign-off of the routed block, at a pinned core count so that runs repeat
 SIGNOFF_CORES ?= 8

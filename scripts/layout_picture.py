@@ -19,6 +19,7 @@ foreach name {tech_lef lib_dir macro_lefs macro_masters} {
 FLOORPLAN_VIEW = r"""
 # Highlight groups are drawn in index order, so the clock trees take the highest.
 set cell_group 7
+set spare_group 3
 set macro_groups {2 4}
 set clock_groups {core_clk 10 fabric_clk 12}
 
@@ -95,7 +96,7 @@ proc pin_side_label {inst} {
 }
 
 proc floorplan_picture {} {
-  global cell_group macro_groups clock_groups macro_masters clock_levels picture_file picture_width
+  global cell_group spare_group macro_groups clock_groups macro_masters clock_levels picture_file picture_width
 
   # routing, supply and physical cells off
   gui::set_display_controls "Shape Types/Routing/*" visible false
@@ -105,11 +106,13 @@ proc floorplan_picture {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
 
-  # cells and macros
+  # cells, spare cells and macros
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
-    if {$type eq "BLOCK"} {
+    if {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] $spare_group
+    } elseif {$type eq "BLOCK"} {
       set index [lsearch -exact $macro_masters [$master getName]]
       set group [lindex $macro_groups [expr {$index < 0 ? 0 : $index}]]
       gui::highlight_inst [$inst getName] $group
