@@ -118,12 +118,14 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb scripts/layout_picture.py
 .PHONY: eco-shift
 eco-shift: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 
-$(STAMPS)/eco_shift.sha: $(STAMPS)/finish.sha $(FLOW_COMMON) flow/eco_shift.tcl constraints/shift.sdc
+$(STAMPS)/eco_shift.sha: $(STAMPS)/finish.sha $(FLOW_COMMON) flow/eco_shift.tcl flow/eco_setup.tcl constraints/shift.sdc
 
 $(ECO_DIR)/final.odb: $(STAMPS)/eco_shift.sha | $(PNR_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)
 	$(PNR) flow/eco_shift.tcl 2>&1 | tee $(ECO_DIR)/6_eco_shift.log > /dev/null
 	@grep -h '^6_eco_shift:' $(ECO_DIR)/6_eco_shift.log
+	$(PNR) flow/eco_setup.tcl 2>&1 | tee $(ECO_DIR)/6_eco_setup.log > /dev/null
+	@grep -h '^6_eco_setup:' $(ECO_DIR)/6_eco_setup.log
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py $(ECO_DIR)/final.def $@

@@ -22,8 +22,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports $scan(enable)]
 repair_design -case_ports
 set_case_analysis 0 [get_ports $scan(enable)]
-repair_timing -setup {*}$route(setup_repair_options)
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_timing -setup -setup_margin $route(setup_margin) {*}$route(setup_repair_options)
+repair_timing -hold -hold_margin $route(hold_margin)
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/reports/congestion_repaired.rpt
 

@@ -175,14 +175,25 @@ set route(end_iteration) 64
 set route(seed) 0
 set route(setup_repair_options) {}
 
+# Detailed routing took up to 14 ps from the global routes' setup slack on the input paths of the
+# reconstruction stream and up to 7 ps from the hold slack of scan hops at FF (layout runs 35 and 36),
+# so the repair on global routes aims above zero on both.
+set route(setup_margin) 10
+set route(hold_margin) 10
+
 # scan enable hold repair on the routed layout, judged at the fast corner with placement estimates
 # and a guard for the difference to extraction
 set eco(corner) FF
 set eco(hold_margin) 10
 set eco(estimate_guard) 5
-set eco(max_stages) 3
+set eco(max_stages) 6
 set eco(hold_buffer) BUFx2_ASAP7_75t_R
 set eco(fill_window) 3
+
+# setup recovery on the routed layout by threshold swaps, RVT to LVT only, so SLVT does not grow
+set eco(setup_margin) 5
+set eco(setup_rounds) 5
+set eco(hold_floor) 10
 
 # fill, largest first
 # Every threshold voltage is listed, because a filler must match the implant of its neighbours.

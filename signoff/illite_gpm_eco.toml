@@ -14,10 +14,11 @@ start = "build/pnr/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the repair adds buffers on the scan enable tree and moves no cell of the routed layout"
 
-# the repair's own bounds: a buffer for each late group of scan enable pins, nothing else touched
+# the repair's own bounds: at most one buffer a stage for each late group of scan enable pins, in six
+# stages, nothing else touched
 [[goal]]
 figure = "cells_added"
-max = 4
+max = 6
 
 [[goal]]
 figure = "cells_removed"
