@@ -1,4 +1,4 @@
-// behavioural stand-ins for the two kit cells that the RTL instantiates, for the project's own simulations;
+// behavioural stand-ins for the kit cells that the RTL instantiates, for the project's own simulations;
 // sign-off and gate-level runs use the kit's models instead
 
 module ICGx1_ASAP7_75t_R (
@@ -41,5 +41,21 @@ module DFFASRHQNx1_ASAP7_75t_R (
   end
 
   assign QN = ~state;
+
+endmodule
+
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
 
 endmodule

@@ -20,6 +20,14 @@ module illite_gpm_tb;
   localparam int FIRST_TRANSFER_WAITS = 2;
   localparam int ENABLE_STOP_FABRIC_CYCLES = 3;
 
+  // INFO.REVISION follows the design description's define
+`ifdef GPM_REVISION
+  localparam logic [7:0] REVISION = 8'(`GPM_REVISION);
+`else
+  localparam logic [7:0] REVISION = 8'd0;
+`endif
+  localparam logic [7:0] SRAM_COUNT = 8'd16;
+
   localparam logic [15:0] CTRL = 16'h0000;
   localparam logic [15:0] STATUS = 16'h0004;
   localparam logic [15:0] INFO = 16'h0008;
@@ -189,7 +197,9 @@ module illite_gpm_tb;
     JOB_CORE_RESET_ACCESSES,
     JOB_BOTH_RESETS_FABRIC_SIDE,
     JOB_FABRIC_RESET_ACCESSES,
-    JOB_ENABLE_IN_FABRIC_RESET
+    JOB_ENABLE_IN_FABRIC_RESET,
+    JOB_RELEASE_ACCESSES,
+    JOB_UPPER_IN_CORE_RESET
   } job_kind;
 
   localparam int EDGE_AGENT = 0;
@@ -692,6 +702,10 @@ module illite_gpm_tb;
   bit ahb_garbage = 1;
   int ahb_release_slot = -1;
   bit fabric_release_request = 0;
+  int release_address_edge = 1;
+  bit release_any_access = 0;
+  int release_idle_edges = 0;
+  int release_waits_expected = 0;
   int fabric_low_edges = 0;
   int fabric_high_edges = 0;
   longint fabric_cycle = 0;
@@ -704,6 +718,26 @@ module illite_gpm_tb;
   function automatic bit ahb_register_access(int slot);
     return slot >= 0 && !ahb_foreign[slot] && ahb_trans[slot][1] && ahb_size[slot] == 3'd2 &&
            ahb_address[slot][1:0] == 2'b00 && !ahb_address[slot][15];
+  endfunction
+
+  function automatic bit ahb_weight_read_access(int slot);
+    return slot >= 0 && !ahb_foreign[slot] && ahb_trans[slot][1] && ahb_size[slot] == 3'd2 &&
+           ahb_address[slot][1:0] == 2'b00 && ahb_address[slot][15] && !ahb_write[slot];
+  endfunction
+
+  // wait cycles of the first transfer after a fabric reset while the slave leaves reset, by the
+  // edge after the release at which its address phase is taken
+  function automatic int release_waits(int address_edge);
+    return (address_edge <= FIRST_TRANSFER_WAITS) ? FIRST_TRANSFER_WAITS + 1 - address_edge : 0;
+  endfunction
+
+  function automatic void take_release_address();
+    ahb_next_address();
+    ahb_release_slot = ahb_address_slot;
+    if (release_any_access ? ahb_release_slot < 0 : !ahb_register_access(ahb_release_slot)) begin
+      report_error($sformatf("the first transfer after a fabric reset is not a register access (slot %0d)",
+                             ahb_release_slot));
+    end
   endfunction
 
   function automatic string ahb_describe(int slot);
@@ -801,6 +835,7 @@ module illite_gpm_tb;
     ahb_data_slot = -1;
     ahb_address_slot = -1;
     ahb_release_slot = -1;
+    release_idle_edges = 0;
     ahb_error_first = 0;
     foreign_phase <= 1'b0;
     foreign_ready <= 1'b1;
@@ -831,11 +866,10 @@ module illite_gpm_tb;
         if (ahb_issued == ahb_posted) begin
           void'(post_register_read(CTRL, 32'h0));
         end
-        ahb_next_address();
-        ahb_release_slot = ahb_address_slot;
-        if (!ahb_register_access(ahb_release_slot)) begin
-          report_error($sformatf("the first transfer after a fabric reset is not a register access (slot %0d)",
-                                 ahb_release_slot));
+        if (release_address_edge <= 1) begin
+          take_release_address();
+        end else begin
+          release_idle_edges = release_address_edge - 1;
         end
       end
     end else if (ahb_garbage) begin
@@ -873,12 +907,24 @@ module illite_gpm_tb;
           end
           // The first transfer waits until the synchronized fabric reset has released, two edges
           // after the pin. The count is exact because the pin rises just after a fabric edge.
+          // A weight read needs the core's answer as well, which can only come later.
           if (ahb_data_slot == ahb_release_slot) begin
-            if (ahb_data_waits != FIRST_TRANSFER_WAITS) begin
-              report_error($sformatf("%s: first transfer after a fabric reset, %0d wait cycles, expected %0d",
-                                     ahb_describe(ahb_data_slot), ahb_data_waits, FIRST_TRANSFER_WAITS));
+            release_waits_expected = release_waits(release_address_edge);
+            if (ahb_weight_read_access(ahb_data_slot)) begin
+              if (ahb_data_waits <= release_waits_expected) begin
+                report_error($sformatf("%s: first transfer after a fabric reset at edge %0d, %0d wait cycles, %s %0d",
+                                       ahb_describe(ahb_data_slot), release_address_edge, ahb_data_waits,
+                                       "expected more than", release_waits_expected));
+              end
+            end else begin
+              release_waits_expected += (ahb_hresp === 1'b1) ? 1 : 0;
+              if (ahb_data_waits != release_waits_expected) begin
+                report_error($sformatf("%s: first transfer after a fabric reset at edge %0d, %0d wait cycles, %s %0d",
+                                       ahb_describe(ahb_data_slot), release_address_edge, ahb_data_waits,
+                                       "expected", release_waits_expected));
+              end
+              ahb_data_waits = (ahb_hresp === 1'b1) ? 1 : 0;
             end
-            ahb_data_waits = 0;
             ahb_release_slot = -1;
           end
           ahb_complete(ahb_data_slot, ahb_hresp === 1'b1, ahb_hrdata, ahb_data_waits);
@@ -915,7 +961,16 @@ module illite_gpm_tb;
           foreign_phase <= 1'b0;
           foreign_ready <= 1'b1;
         end
-        ahb_next_address();
+        if (release_idle_edges > 1) begin
+          release_idle_edges -= 1;
+          ahb_address_slot = -1;
+          ahb_drive_idle();
+        end else if (release_idle_edges == 1) begin
+          release_idle_edges = 0;
+          take_release_address();
+        end else begin
+          ahb_next_address();
+        end
       end
     end
   end
@@ -1208,8 +1263,13 @@ module illite_gpm_tb;
     register_read(INFO, info);
     lanes = int'(info[7:0]);
     $display("FIGURE lanes %0d", lanes);
-    if (info[31:8] !== 24'h10 || (lanes != 8 && lanes != 16)) begin
+    if (info[31:24] !== 8'h0 || info[15:8] !== SRAM_COUNT || (lanes != 8 && lanes != 16)) begin
       $display("BENCH FAIL: INFO reads %h, expected 0x10 SRAMs and 8 or 16 lanes", info);
+      $finish;
+    end
+    if (info[23:16] !== REVISION) begin
+      $display("BENCH FAIL: INFO reads %h, expected revision %0d", info, REVISION);
+      $error("INFO.REVISION reads %0d, the design description gives %0d", info[23:16], REVISION);
       $finish;
     end
     register_check(STATUS, 32'h0);
@@ -1778,13 +1838,13 @@ module illite_gpm_tb;
     // registers
     register_check(CTRL, 32'h0);
     register_check(STATUS, 32'h0);
-    register_check(INFO, {16'h0, 8'd16, 8'(lanes)});
+    register_check(INFO, {8'h0, REVISION, SRAM_COUNT, 8'(lanes)});
     register_write(CTRL, 32'hffff_ffff);
     register_check(CTRL, 32'h1);
     register_write(CTRL, 32'h0);
     register_check(CTRL, 32'h0);
     register_write(INFO, 32'hffff_ffff);
-    register_check(INFO, {16'h0, 8'd16, 8'(lanes)});
+    register_check(INFO, {8'h0, REVISION, SRAM_COUNT, 8'(lanes)});
     register_write(STATUS, 32'hffff_ffff);
     register_check(STATUS, 32'h0);
     reserved = '{16'h000c, 16'h0010, 16'h0100, 16'h4000, 16'h7ffc};
@@ -2206,6 +2266,41 @@ module illite_gpm_tb;
     end
   endtask
 
+  int refused_sram;
+  int refused_word;
+  logic [63:0] refused_value;
+
+  task automatic upper_in_core_reset();
+    int id;
+    fabric_wait(CORE_RESET_FABRIC_CYCLES + 1);
+    id = post_register_read(STATUS, 32'h4);
+    id = post_weight_upper(refused_sram, refused_word, refused_value, EXPECT_ERROR, 1);
+    ahb_wait_all();
+  endtask
+
+  // An upper half refused during a core reset leaves its lower half held and writes nothing, also
+  // when it is still the last transfer on the bus once the core is back. The bus then stays idle
+  // until the core has been out of reset for a while, with random data on ahb_hwdata.
+  task automatic upper_refused_in_core_reset();
+    int id;
+    refused_sram = random_range(0, WEIGHT_SRAMS - 1);
+    refused_word = WEIGHT_WORDS - 1 - random_range(0, 15);
+    refused_value = random_double();
+    post_weight_word(refused_sram, refused_word, random_double(), EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+    id = post_weight_lower(refused_sram, refused_word, refused_value[31:0]);
+    ahb_wait_all();
+    start_job(FABRIC_AGENT, JOB_UPPER_IN_CORE_RESET);
+    core_reset_with_batch(40);
+    finish_job(FABRIC_AGENT);
+    fabric_wait(4 * CORE_RESET_FABRIC_CYCLES);
+    id = post_weight_read(refused_sram, refused_word, 0, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+    id = post_weight_read(refused_sram, refused_word, 1, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+    id = post_weight_upper(refused_sram, refused_word, refused_value, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+    id = post_weight_read(refused_sram, refused_word, 0, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+    id = post_weight_read(refused_sram, refused_word, 1, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+    ahb_wait_all();
+  endtask
+
   // the fabric side of both resets together, with ENABLE written early in the fabric reset
   task automatic fabric_side_of_both_resets();
     if (reset_iteration % 2 == 0) begin
@@ -2233,7 +2328,90 @@ module illite_gpm_tb;
     end
   endtask
 
+  // the first transfer after a fabric reset, taken at each edge from the first after the release to two
+  // edges past the last wait cycle of the release
+  typedef enum int {
+    FIRST_REGISTER_READ,
+    FIRST_REGISTER_WRITE,
+    FIRST_ILLEGAL_SIZE,
+    FIRST_WEIGHT_LOWER,
+    FIRST_WEIGHT_UPPER,
+    FIRST_WEIGHT_READ,
+    FIRST_KINDS
+  } first_kind;
+
+  first_kind first_access;
+  logic [63:0] first_value;
+  int first_sram;
+  int first_word;
+
+  // posted during the fabric reset, so that they start after it
+  task automatic post_first_accesses();
+    int id;
+    logic [15:0] offsets [3] = '{CTRL, STATUS, INFO};
+    logic [31:0] expected [3];
+    int pick;
+    fabric_wait(2);
+    expected = '{32'h0, 32'h0, {8'h0, REVISION, SRAM_COUNT, 8'(lanes)}};
+    case (first_access)
+      FIRST_REGISTER_READ: begin
+        pick = random_range(0, 2);
+        id = post_register_read(offsets[pick], expected[pick]);
+      end
+      FIRST_REGISTER_WRITE: begin
+        id = post_register_write(CTRL, 32'h1);
+        id = post_register_read(CTRL, 32'h1);
+        id = post_register_write(CTRL, 32'h0);
+      end
+      FIRST_ILLEGAL_SIZE: begin
+        id = ahb_post(register_address(CTRL), 1, 32'h1, EXPECT_ERROR, 1, 3'(random_range(0, 1)));
+        id = post_register_read(CTRL, 32'h0);
+      end
+      FIRST_WEIGHT_LOWER: begin
+        id = post_weight_lower(first_sram, first_word, first_value[31:0]);
+        id = post_weight_upper(first_sram, first_word, first_value, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+        id = post_weight_read(first_sram, first_word, 0, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+        id = post_weight_read(first_sram, first_word, 1, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+      end
+      FIRST_WEIGHT_UPPER: begin
+        id = post_weight_upper(first_sram, first_word, first_value, EXPECT_ERROR, 1);
+        id = post_weight_read(first_sram, first_word, 0, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+      end
+      default: begin
+        id = post_weight_read(first_sram, first_word, $urandom % 2, EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+      end
+    endcase
+  endtask
+
+  task automatic first_transfer_sweep();
+    for (int address_edge = 1; address_edge <= FIRST_TRANSFER_WAITS + 3; address_edge++) begin
+      for (int kind = 0; kind < FIRST_KINDS; kind++) begin
+        first_access = first_kind'(kind);
+        first_sram = random_range(0, WEIGHT_SRAMS - 1);
+        first_word = WEIGHT_WORDS - 1 - random_range(0, 15);
+        first_value = random_double();
+        post_weight_word(first_sram, first_word, random_double(), EXPECT_OKAY, WEIGHT_ACCESS_CYCLES);
+
+        // a held lower half, which the reset must empty
+        if (first_access == FIRST_WEIGHT_UPPER) begin
+          void'(post_weight_lower(first_sram, first_word, first_value[31:0]));
+        end
+        ahb_wait_all();
+
+        release_address_edge = address_edge;
+        release_any_access = 1;
+        start_job(POST_AGENT, JOB_RELEASE_ACCESSES);
+        fabric_reset(kind % 2);
+        finish_job(POST_AGENT);
+        ahb_wait_all();
+        release_address_edge = 1;
+        release_any_access = 0;
+      end
+    end
+  endtask
+
   task automatic test_resets();
+    first_transfer_sweep();
     load_random_weights(shape_mask(reset_shapes));
     set_enable(1);
     add_batch();
@@ -2246,6 +2424,9 @@ module illite_gpm_tb;
     set_enable(0);
     wait_idle();
     weight_accesses_in_core_reset();
+    repeat (2) begin
+      upper_refused_in_core_reset();
+    end
     for (int offset = 0; offset < 26; offset++) begin
       reset_during_commit(offset, 1, 0);
     end
@@ -2313,6 +2494,7 @@ module illite_gpm_tb;
         fabric_reset(0);
       end
       JOB_CORE_RESET_ACCESSES: accesses_in_core_reset();
+      JOB_UPPER_IN_CORE_RESET: upper_in_core_reset();
       JOB_BOTH_RESETS_FABRIC_SIDE: fabric_side_of_both_resets();
       default: report_error($sformatf("fabric helper given %s", agent_job[FABRIC_AGENT].name()));
     endcase
@@ -2331,6 +2513,7 @@ module illite_gpm_tb;
         fabric_wait(2);
         void'(post_register_write(CTRL, 32'h1));
       end
+      JOB_RELEASE_ACCESSES: post_first_accesses();
       default: report_error($sformatf("post helper given %s", agent_job[POST_AGENT].name()));
     endcase
     agent_busy[POST_AGENT] = 0;
