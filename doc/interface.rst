@@ -26,6 +26,12 @@ Parameter
        ``GPM_LANES`` is set, LANES takes its value. It sets the throughput,
        the mode-to-SRAM mapping of the weight store and the value of
        INFO.LANES.
+   * - ``REVISION``
+     - 0
+     - Metal revision, read in INFO.REVISION (0 to 255). When the define
+       ``GPM_REVISION`` is set, REVISION takes its value. A base layout is
+       built with 0, and a metal-only revision changes it without new
+       cells.
 
 Two products are built from the same RTL. They have the same ports, registers
 and stream protocol and differ in throughput and in the weight window's map.
@@ -654,11 +660,20 @@ data is given in the data phase.
      - 15:8
      - 16
      - Number of weight SRAMs.
+   * - INFO.REVISION
+     - 23:16
+     - 0
+     - Metal revision of the layout. It is 0 in the base layout of each
+       product and is changed only by a metal-only revision, which states its
+       value.
 
 All other bits read 0. Writes to read-only registers and bits are ignored and
 get OKAY. INFO reads 0x0000_1010 on ``illite_gpm`` and 0x0000_1008 on
-``illite_gpm_l8``. Software must read INFO before it writes weights, because
+``illite_gpm_l8`` in the base layouts of release 1.2, and a metal revision n
+adds n x 0x0001_0000. Software must read INFO before it writes weights, because
 the weight window's map depends on the lane count (see `Weight store layout`_).
+REVISION is a constant of the layout, so software may use it to tell metal
+revisions of the block apart.
 
 Weight window
 ~~~~~~~~~~~~~
