@@ -1092,6 +1092,22 @@ below, and ``make check-spares`` checks them on the final layout.
      - 24
      - 72
 
+Revision field
+--------------
+
+INFO.REVISION (bits 23:16) gives the metal revision of the layout. Each bit
+comes from its own pair of tie cells in ``gpm_revision``, a ``TIEHIx1`` named
+``u_config.u_slave.u_revision.g_bit[i].u_tie_high`` and a ``TIELOx1`` named
+``...u_tie_low``. The parameter REVISION only selects which cell of each pair
+drives the bit. Both cells carry ``dont_touch`` in the RTL, so synthesis keeps
+the unused one and folds no constant into the read multiplexer. The placement
+stage holds the pairs at the east edge, 6 um inside the ``ahb_hrdata[16+i]``
+pins, during global placement, which draws the multiplexer gates that they feed
+into the east strip. It then places each pair beside the gate that its bit
+feeds and sets the cells and their nets ``dont_touch``. A metal revision moves
+the bit's net from one cell of the pair to the other, so each changed bit costs
+one rerouted net and no cell.
+
 Clocking
 --------
 
