@@ -439,8 +439,8 @@ other product's cell name. The table names the 16-lane files, and the derivative
        drive no load
    * - ``illite_gpm_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, one corner a file, each written in a session of its own
-     - read by the timer with all 544 ports, and every arc (951 a corner) within 1 ps of the
-       block's flat timing with its derates at four points of slew and load
+     - read by the timer with all 544 ports, and every arc compared with the block's flat timing
+       at every entry of its tables, as `Timing models`_ describes
    * - ``illite_gpm_func_SS.sdc`` to ``illite_gpm_shift_FF.sdc``
      - standalone constraints for each mode and corner, six files
      - every port timed again with each file, both checks, and none more than 0.1 ps more
@@ -476,109 +476,96 @@ block keep the top's derate. Without the exclusion the top derates the block's a
 (5% on every arc). The rule was tried in a scratch OpenROAD session with a small top at TT, which
 reproduced the block's own slack on ``pred_valid`` exactly and on ``pred_ready`` within 0.3 ps.
 
-The read-back compares every arc at four points of (clock slew, data slew, load): (0, 0, 0),
-(0, 40, 20), (40, 0, 20) and (40, 40, 0) in ps, ps and fF, so that each arc's slew and load are
-read at two values at least. A difference below is the model minus the flat timing, the largest
-over the four points.
+The read-back compares every arc with the block's flat timing at every entry of its tables. The
+model session times the block at 64 points (i, j). At each point every clock port takes the i-th
+of the slew indices that its arcs use, and every other input and every output takes the j-th of
+its own slew or load indices, a shorter list keeping its last value. Because a port's arcs depend
+only on its own slew or load and on the slew of its clock, these points read every entry of every
+setup, hold and clock-to-output table on its indices. The clock tree, minimum period and pulse
+width arcs depend on the clock slew alone and are read at each of its eight indices. The check
+fails on a table entry that no point reads, on a comparison more than 0.1 ps optimistic and on one
+more than 1 ps pessimistic. A model value is optimistic when it is smaller than the flat value on
+setup, hold, period, pulse width and the maximum clock-to-output and clock tree arcs, and when it
+is larger on the minimum ones.
 
-.. list-table:: Model arcs against the flat timing, largest difference in ps (layout runs 26 and 30)
+.. list-table:: Model arcs against the flat timing on a rebuild of release 1.1's layout, in ps
    :header-rows: 1
 
    * - Product
      - Corner
-     - setup (401)
-     - hold (400)
-     - clock-to-output max (70)
-     - clock-to-output min (70)
-     - clock tree (8)
-     - minimum period (2)
+     - Worst optimism
+     - Largest pessimism
+     - Corrected arcs
+     - Largest optimism before correction
    * - ``illite_gpm``
      - SS
-     - +0.07
-     - +0.01
-     - +0.93
-     - -0.35
-     - 0.00
-     - +0.03
+     - 0.009 (``recon_ready``, clock-to-output max)
+     - 0.937 (``ahb_hrdata[12]``, clock-to-output max)
+     - 401 setup
+     - 1.886 (``split_ready``)
    * - ``illite_gpm``
      - TT
-     - +0.05
-     - -0.01
-     - +0.49
-     - -0.24
-     - 0.00
-     - +0.16
+     - 0.007 (``ahb_hsize[0]``, hold)
+     - 0.501 (``ahb_hrdata[25]``, clock-to-output max)
+     - 401 setup
+     - 1.748 (``pred_data[2]``)
    * - ``illite_gpm``
      - FF
-     - +0.04
-     - +0.01
-     - +0.42
-     - -0.20
-     - 0.00
-     - +0.23
+     - 0.005 (``split_data[3]``, clock-to-output min)
+     - 0.426 (``ahb_hrdata[24]``, clock-to-output max)
+     - 401 setup, 1 hold
+     - 1.763 (``pred_data[2]``)
    * - ``illite_gpm_l8``
      - SS
-     - +0.07
-     - -0.01
-     - +0.86
-     - -0.35
-     - 0.00
-     - 0.00
+     - 0.012 (``ahb_hrdata[17]``, clock-to-output min)
+     - 0.870 (``ahb_hrdata[12]``, clock-to-output max)
+     - 401 setup, 1 clock-to-output
+     - 0.262 (``fabric_rst_n``)
    * - ``illite_gpm_l8``
      - TT
-     - +0.06
-     - +0.01
-     - +0.90
-     - -0.18
-     - -0.01
-     - +0.01
+     - 0.006 (``ahb_hrdata[12]``, clock-to-output min)
+     - 0.905 (``ahb_hrdata[0]``, clock-to-output max)
+     - 401 setup
+     - 0.265 (``fabric_rst_n``)
    * - ``illite_gpm_l8``
      - FF
-     - +0.04
-     - +0.01
-     - +0.40
-     - -0.20
-     - 0.00
-     - +0.02
+     - 0.005 (``split_data[0]``, clock-to-output min)
+     - 0.400 (``ahb_hrdata[0]``, clock-to-output max)
+     - 401 setup
+     - 0.272 (``fabric_rst_n``)
+
+Each corner holds 949 arcs (401 setup, 400 hold, 70 clock-to-output of each kind, four clock tree,
+two period and two pulse width arcs), about 60,300 comparisons and 110,000 table entries. The
+largest pessimism is the model writer's own, on clock-to-output arcs that no correction touched.
 
 The model writer understates how much some setup constraints grow with the input slew of the data
-pin, most where a port drives a long wire and a rebuffer. Before any correction the setup arc of
-``pred_data[2]`` on the 16-lane model read 1.72 ps optimistic at 40 ps of data slew.
-``flow/views.tcl`` therefore measures each arc's growth from zero to the sampled slew against the
-flat timing. Where the model falls short by more than 0.02 ps, it moves every table entry of the
-arc by k s along the slew axis, k being the shortfall per ps, and notes k in the arc. The
-correction is extended linearly to the end of each table, which is pessimistic there, and the
-writer's list of it is kept as ``reports/slew_growth_SS.txt`` (and ``_TT``, ``_FF``) in the views
-folder. With the correction every setup arc lies within 0.07 ps of the flat timing at the four
-points.
+pin, most where a port drives a long wire and a rebuffer, and the shortfall does not grow linearly
+with the slew. ``flow/views.tcl`` therefore compares the written model with the flat timing at the
+same 64 points before it delivers it. An arc that reads more than 0.02 ps optimistic at any point
+has its tables written again on the indices of the points, and each entry that reads optimistic is
+raised to the flat timing, rounded up to 0.001 ps. The other entries keep the written value. A
+raised entry is thus at most 0.001 ps pessimistic, and the correction never makes an entry more
+pessimistic than the written one. Each corrected arc notes how many of its points were raised and
+the largest shortfall, and the list of corrections is kept as ``reports/corrections_SS.txt`` (and
+``_TT``, ``_FF``) in the views folder. The read-back fails when that list and the notes differ.
 
-.. list-table:: Input-slew correction of setup arcs (of 941 sampled arcs a corner)
-   :header-rows: 1
+The pulse width arcs hold the pulse that a clock port needs, for the high and the low pulse: the
+port's pulse width less the worst pulse width slack of the clock's register and macro pins. The
+model writer leaves out the clock reconvergence credit that the block's own timing gives these
+checks, so the arcs read pessimistic by that credit, at most 25.6 ps on ``illite_gpm`` and 26.1 ps
+on ``illite_gpm_l8`` (``core_clk``, high pulse, SS, largest slew) on a rebuild of release 1.1's
+layout. The read-back limits their optimism against the flat timing with the credit and their
+pessimism against the flat timing without it, which they meet within 0.005 ps.
 
-   * - Product
-     - Corrected arcs (SS, TT, FF)
-     - Largest k (ps/ps)
-     - Optimistic between sampled slews
-     - Pessimistic at the end of the table
-   * - ``illite_gpm``
-     - 400, 396, 401
-     - 0.043 (``pred_data[2]``)
-     - 0.67 ps (``pred_data[2]`` at 20 ps)
-     - 11.6 ps (``pred_data[2]`` at 308 ps)
-   * - ``illite_gpm_l8``
-     - 397, 400, 401
-     - 0.0067 (``recon_data[56]``)
-     - 0.23 ps (``fabric_rst_n`` at 5 ps)
-     - 1.9 ps (``recon_data[56]`` at 318 ps)
+The models of release 1.1 carry an earlier correction that was linear in the slew and was checked
+at four points only. Compared at every entry on a rebuild of release 1.1's layout, the 16-lane
+model of that kind reads ``pred_data[2]`` 0.67 ps optimistic at 20 ps of data slew and 11.5 ps
+pessimistic at the largest slew, and fails the check.
 
-Between the sampled slews a shortfall that rises early is under-corrected. The read-back reports
-this remainder but does not judge it, so a top that drives ``pred_data[2]`` of the 16-lane block
-with a slew of 5 to 20 ps can read its setup up to 0.67 ps optimistic.
-
-The two minimum pulse width arcs are not compared. ``core_rst_n`` appears as a recovery arc
-against ``core_clk`` and agrees with the flat recovery check, but the top must still treat the pin
-as asynchronous. A path that leaves the block and enters it again loses the block's clock
-reconvergence credit at the top and so reads pessimistic there.
+``core_rst_n`` appears as a recovery arc against ``core_clk`` and agrees with the flat recovery
+check, but the top must still treat the pin as asynchronous. A path that leaves the block and
+enters it again loses the block's clock reconvergence credit at the top and so reads pessimistic
+there.
 
 Delivered constraints
 ~~~~~~~~~~~~~~~~~~~~~

@@ -311,23 +311,25 @@ proc derate_model {source target late early} {
   return $counts
 }
 
-# input-slew growth of the written model against the flat timing
-# The writer under-predicts how much a setup constraint grows with input slew, most where a port
-# drives a long wire and a rebuffer. An arc whose growth from 0 to the sampled slew falls short of
-# the flat growth by more than this floor gets delta(s) = k s along its input-slew axis, with k the
-# shortfall per ps. The tables carry two decimals, so smaller shortfalls are rounding.
-# The correction is extrapolated linearly to the end of each table. The flat shortfall measured so
-# far hardly grows past the sampled slew, so the extension is pessimistic there. Below the sampled
-# slew a shortfall that rises early is under-corrected. The probe lines of the report give both.
-set slew_shortfall_floor 0.02
+# Every compared arc is read at each index of its tables and set against the flat timing there.
+# The writer understates how much a setup constraint grows with input slew, most where a port drives
+# a long wire and a rebuffer, and the shortfall is not linear in the slew. An arc that reads more
+# optimistic than this floor at any index is raised to the flat timing at every index where it falls
+# short. The tables carry two decimals, so smaller shortfalls are rounding.
+set correction_floor 0.02
 
-# Per timing type: flat side, input-slew variable and its place in a sample {clock_slew data_slew
-# load value}, the place held within a pair, the tables, their pick and the sign of a pessimistic change.
-array set slew_arcs {
-  setup_rising {max constrained_pin_transition 1 0 {rise_constraint fall_constraint} max 1}
-  hold_rising {min constrained_pin_transition 1 0 {rise_constraint fall_constraint} max 1}
-  rising_edge {max input_net_transition 0 2 {cell_rise cell_fall} max 1}
-  rising_edge_early {min input_net_transition 0 2 {cell_rise cell_fall} min -1}
+# Per timing type (rising_edge_early for the groups with an sdf_cond): the table sets that each hold
+# one compared value, their pick, and the sign of a pessimistic change. Clock tree and pulse width
+# tables are compared one by one, the others as the worse of the rise and fall tables.
+array set compared_types {
+  setup_rising {{{rise_constraint fall_constraint}} max 1}
+  hold_rising {{{rise_constraint fall_constraint}} max 1}
+  rising_edge {{{cell_rise cell_fall}} max 1}
+  rising_edge_early {{{cell_rise cell_fall}} min -1}
+  max_clock_tree_path {{cell_rise cell_fall} max 1}
+  min_clock_tree_path {{cell_rise cell_fall} min -1}
+  minimum_period {{{rise_constraint fall_constraint}} max 1}
+  min_pulse_width {{rise_constraint fall_constraint} max 1}
 }
 
 # template name -> axis number -> variable and index
@@ -408,7 +410,7 @@ proc table_value {axes rows point} {
   return $value
 }
 
-# the tables of one timing group that a pick reads: name, axes, rows and the span of each row's text
+# the tables of one timing group that a pick reads: name, axes, rows and the span of their contents
 proc group_tables {templates body names} {
   set tables {}
   set pattern {(\w+)\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*)\}}
@@ -419,17 +421,14 @@ proc group_tables {templates body names} {
     if {![regexp -indices {values\s*\((.*?)\)\s*;} $text -> values]} {
       error "$kind table without values"
     }
-    set offset [expr {[lindex $content 0] + [lindex $values 0]}]
     set rows {}
-    set spans {}
     foreach span [regexp -all -inline -indices {"[^"]*"} [string range $text {*}$values]] {
       lassign $span first last
       set row [string range $text [expr {[lindex $values 0] + $first + 1}] [expr {[lindex $values 0] + $last - 1}]]
       lappend rows [lmap value [split $row ,] { string trim $value }]
-      lappend spans [list [expr {$offset + $first + 1}] [expr {$offset + $last - 1}]]
     }
     set axes [table_axes $templates [string range $body {*}$template] $text]
-    lappend tables [dict create kind $kind axes $axes rows $rows spans $spans]
+    lappend tables [dict create kind $kind axes $axes rows $rows content $content]
   }
   return $tables
 }
@@ -438,84 +437,18 @@ proc arc_value {tables pick point} {
   return [tcl::mathfunc::$pick {*}[lmap table $tables { table_value [dict get $table axes] [dict get $table rows] $point }]]
 }
 
-proc lookup_point {sample capacitance} {
-  lassign $sample clock_slew data_slew load
-  return [dict create related_pin_transition $clock_slew constrained_pin_transition $data_slew \
-    input_net_transition $clock_slew total_output_net_capacitance [expr {$load + $capacitance}]]
-}
-
-# Each pair of samples that differ only in the arc's input slew gives a flat and a model growth.
-# The shortfall per ps of the worst pair sets k, so the other pair may end up slightly pessimistic.
-proc slew_shortfall {tables pick sign samples slew_position held_position capacitance} {
-  set pairs {}
-  foreach sample $samples {
-    dict lappend pairs [lindex $sample $held_position] $sample
-  }
-  set found {}
-  dict for {held group} $pairs {
-    set group [lsort -real -index $slew_position $group]
-    set low [lindex $group 0]
-    set high [lindex $group end]
-    set low_slew [lindex $low $slew_position]
-    set high_slew [lindex $high $slew_position]
-    if {$low_slew != 0 || $high_slew <= $low_slew} continue
-    set flat [expr {[lindex $high 3] - [lindex $low 3]}]
-    set model [expr {[arc_value $tables $pick [lookup_point $high $capacitance]] - [arc_value $tables $pick [lookup_point $low $capacitance]]}]
-    set shortfall [expr {$sign * ($flat - $model)}]
-    lappend found [dict create low $low slew $high_slew shortfall $shortfall k [expr {$shortfall / $high_slew}]]
-  }
-  return $found
-}
-
-# every entry moved by sign k s along the slew axis, rounded away from optimism, entries at s = 0 untouched
-proc shift_tables {body tables variable amount} {
-  set edits {}
-  foreach table $tables {
-    set axes [dict get $table axes]
-    set axis [lsearch -exact -index 0 $axes $variable]
-    if {$axis < 0} {
-      error "[dict get $table kind] table has no $variable axis"
-    }
-    set index [lindex $axes $axis 1]
-    set row_axis [expr {[llength $axes] == 2 && $axis == 0}]
-    set row_number 0
-    foreach row [dict get $table rows] span [dict get $table spans] {
-      set column 0
-      set text {}
-      foreach value $row {
-        set slew [lindex $index [expr {$row_axis ? $row_number : $column}]]
-        set delta [expr {$amount * $slew}]
-        if {$delta > 0} {
-          set value [format %.3f [expr {ceil(($value + $delta) * 1000.0) / 1000.0}]]
-        } elseif {$delta < 0} {
-          set value [format %.3f [expr {floor(($value + $delta) * 1000.0) / 1000.0}]]
-        }
-        lappend text $value
-        incr column
-      }
-      lappend edits [list $span [join $text ,]]
-      incr row_number
-    }
-  }
-  foreach edit [lsort -integer -decreasing -index {0 0} $edits] {
-    lassign $edit span text
-    set body [string replace $body {*}$span $text]
-  }
-  return $body
-}
-
-# the model with its input-slew corrections, and a record of every arc that the flat timing samples
-proc correct_slew_growth {source target flat} {
-  set handle [open $source]
+# the model as a list of lines and timing groups, with the pin, its capacitance, the timing type and
+# the related pin of each group
+proc read_model {file} {
+  set handle [open $file]
   set lines [split [read $handle] \n]
   close $handle
-  set templates [read_templates $lines]
   set text {}
+  set groups {}
   set group {}
   set depth 0
   set pin ""
   set capacitance 0.0
-  set records {}
   foreach line $lines {
     if {$group eq "" && [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
       set group [list $line]
@@ -543,79 +476,220 @@ proc correct_slew_growth {source target flat} {
     if {$type eq "rising_edge" && [regexp {sdf_cond\s*:} $body]} {
       set type rising_edge_early
     }
-    if {![info exists ::slew_arcs($type)]} {
-      lappend text $body
-      continue
-    }
-    lassign $::slew_arcs($type) side variable slew_position held_position names pick sign
-    set key [list $pin $side $related]
-    if {![dict exists $flat $key]} {
-      lappend text $body
-      continue
-    }
-    set tables [group_tables $templates $body $names]
-    set pairs [slew_shortfall $tables $pick $sign [dict get $flat $key] $slew_position $held_position $capacitance]
-    if {![llength $pairs]} {
-      error "$pin $type: no two flat samples differ only in $variable"
-    }
-    set worst [lindex $pairs 0]
-    foreach pair $pairs {
-      if {[dict get $pair k] > [dict get $worst k]} {
-        set worst $pair
-      }
-    }
-    set k [dict get $worst k]
-    set shortfall [tcl::mathfunc::max {*}[lmap pair $pairs { dict get $pair shortfall }]]
-    set record [dict create pin $pin type $type related $related variable $variable k $k corrected 0 \
-      shortfalls [lmap pair $pairs { dict get $pair shortfall }] probes {}]
-    if {$shortfall > $::slew_shortfall_floor} {
-      dict set record corrected 1
-
-      # growth from the low sample at each index of the slew axis, for the flat timing to confirm
-      set low [dict get $worst low]
-      set base [arc_value $tables $pick [lookup_point $low $capacitance]]
-      set axes [dict get [lindex $tables 0] axes]
-      foreach slew [lindex $axes [lsearch -exact -index 0 $axes $variable] 1] {
-        set sample [lreplace $low $slew_position $slew_position $slew]
-        set model [expr {[arc_value $tables $pick [lookup_point $sample $capacitance]] + $sign * $k * $slew - $base}]
-        dict lappend record probes [list [lrange $sample 0 2] [lindex $low 3] $model]
-      }
-
-      set body [shift_tables $body $tables $variable [expr {$sign * $k}]]
-      set note [format "/* input-slew correction: %+.5f ps per ps of %s */" [expr {$sign * $k}] $variable]
-      regsub {(\n(\s*)timing_type\s*:[^\n]*)} $body "\\1\n\\2$note" body
-    }
-    lappend records $record
+    lappend groups [dict create position [llength $text] pin $pin capacitance $capacitance type $type related $related]
     lappend text $body
   }
   if {$group ne ""} {
-    error "$source: the file ends inside a timing group"
+    error "$file: the file ends inside a timing group"
+  }
+  return [dict create text $text groups $groups templates [read_templates $lines]]
+}
+
+# index values of the compared tables: {clock name} slews, {data port} slews, {load port} total
+# loads and {capacitance port}
+proc model_indices {model} {
+  set indices {}
+  foreach group [dict get $model groups] {
+    set type [dict get $group type]
+    if {![info exists ::compared_types($type)]} continue
+    set pin [dict get $group pin]
+    set clock [dict get $group related]
+    if {$clock eq ""} {
+      set clock $pin
+    }
+    set names [concat {*}[lindex $::compared_types($type) 0]]
+    set body [lindex [dict get $model text] [dict get $group position]]
+    foreach table [group_tables [dict get $model templates] $body $names] {
+      foreach axis [dict get $table axes] {
+        lassign $axis variable index
+        switch $variable {
+          related_pin_transition - input_net_transition { set key [list clock $clock] }
+          constrained_pin_transition { set key [list data $pin] }
+          total_output_net_capacitance {
+            set key [list load $pin]
+            dict set indices [list capacitance $pin] [dict get $group capacitance]
+          }
+          default { error "$pin $type: a table on $variable, which the comparison does not set" }
+        }
+        if {[dict exists $indices $key]} {
+          lappend index {*}[dict get $indices $key]
+        }
+        dict set indices $key [lsort -real -unique $index]
+      }
+    }
+  }
+  return $indices
+}
+
+# a port's own indices, or 0 for a port that no compared table reads
+proc indices_of {indices kind name} {
+  set key [list $kind $name]
+  return [expr {[dict exists $indices $key] ? [dict get $indices $key] : 0}]
+}
+
+proc at_position {values position} {
+  return [lindex $values [expr {min($position, [llength $values] - 1)}]]
+}
+
+proc grid_key {axes point} {
+  return [lmap axis $axes { expr {double([dict get $point [lindex $axis 0]])} }]
+}
+
+# the model with every arc that reads optimistic by more than the floor raised to the flat timing,
+# and a record of each compared arc; samples map {pin type related tables} to {point value} pairs
+# A corrected arc's tables are written again on the indices of its samples, which hold every index
+# of its own tables, so that each entry is a point where the flat timing was taken. Entries that read
+# optimistic are raised by their shortfall, and the others keep the written value.
+proc correct_model {model samples target} {
+  set text [dict get $model text]
+  set templates [dict get $model templates]
+  set records {}
+  foreach group [dict get $model groups] {
+    set type [dict get $group type]
+    if {![info exists ::compared_types($type)]} continue
+    lassign $::compared_types($type) sets pick sign
+    set pin [dict get $group pin]
+    set related [dict get $group related]
+    set position [dict get $group position]
+    set body [lindex $text $position]
+    set points 0
+    set short 0
+    set largest -1e9
+    set edits {}
+    set sampled 0
+    foreach names $sets {
+      set key [list $pin $type $related $names]
+      if {![dict exists $samples $key]} continue
+      set sampled 1
+      set tables [group_tables $templates $body $names]
+      if {![llength $tables]} {
+        error "$pin $type: none of the tables $names"
+      }
+      set axes [dict get [lindex $tables 0] axes]
+      set shortfall {}
+      foreach sample [dict get $samples $key] {
+        lassign $sample point value
+        set optimism [expr {$sign * ($value - [arc_value $tables $pick $point])}]
+        set grid [grid_key $axes $point]
+        if {![dict exists $shortfall $grid] || $optimism > [dict get $shortfall $grid]} {
+          dict set shortfall $grid $optimism
+        }
+      }
+      set worst [tcl::mathfunc::max {*}[dict values $shortfall]]
+      incr points [dict size $shortfall]
+      set largest [expr {max($largest, $worst)}]
+      if {$worst <= $::correction_floor} continue
+
+      # the sample indices of each axis, every combination of which must have been timed
+      set grid_axes {}
+      set number 0
+      foreach axis $axes {
+        lappend grid_axes [list [lindex $axis 0] [lsort -real -unique [lmap grid [dict keys $shortfall] { lindex $grid $number }]]]
+        incr number
+      }
+      foreach table $tables {
+        set table_variables [lmap axis [dict get $table axes] { lindex $axis 0 }]
+        if {$table_variables ne [lmap axis $grid_axes { lindex $axis 0 }]} {
+          error "$pin $type: [dict get $table kind] table on $table_variables, the others on [lmap axis $grid_axes { lindex $axis 0 }]"
+        }
+        switch [llength $grid_axes] {
+          0 { set grid_rows [list [list {}]] }
+          1 { set grid_rows [list [lmap column [lindex $grid_axes 0 1] { list $column }]] }
+          2 { set grid_rows [lmap row [lindex $grid_axes 0 1] { lmap column [lindex $grid_axes 1 1] { list $row $column } }] }
+        }
+        set rows {}
+        foreach grid_row $grid_rows {
+          set row {}
+          foreach grid $grid_row {
+            if {![dict exists $shortfall $grid]} {
+              error "$pin $type: no flat timing at [join $grid {, }]"
+            }
+            set point {}
+            foreach axis $grid_axes value $grid {
+              dict set point [lindex $axis 0] $value
+            }
+            set value [table_value [dict get $table axes] [dict get $table rows] $point]
+            set value [expr {$value + $sign * max(0.0, [dict get $shortfall $grid])}]
+            set value [expr {$sign > 0 ? ceil($value * 1000.0 - 1e-6) : floor($value * 1000.0 + 1e-6)}]
+            lappend row [format %.3f [expr {$value / 1000.0}]]
+          }
+          lappend rows \"[join $row ,]\"
+        }
+        set content \n
+        foreach axis $grid_axes number {1 2} {
+          append content "          index_$number\(\"[join [lindex $axis 1] ,]\"\);\n"
+        }
+        append content " values\([join $rows ",\\\n "]\);\n        "
+        lappend edits [list [dict get $table content] $content]
+      }
+      foreach value [dict values $shortfall] {
+        incr short [expr {$value > 0.0}]
+      }
+    }
+    if {!$sampled} continue
+    set corrected [llength $edits]
+    foreach edit [lsort -integer -decreasing -index {0 0} $edits] {
+      lassign $edit span content
+      set body [string replace $body {*}$span $content]
+    }
+    if {$corrected} {
+      set note [format "/* raised to the flat timing at %d of %d points, at most %.3f ps */" $short $points $largest]
+      regsub {(\n(\s*)timing_type\s*:[^\n]*)} $body "\\1\n\\2$note" body
+      lset text $position $body
+    }
+    lappend records [dict create pin $pin type $type related $related points $points short $short \
+      largest $largest corrected [expr {$corrected > 0}]]
   }
   if {[lsearch -exact [lmap record $records { dict get $record corrected }] 1] >= 0} {
     set library [lsearch -regexp $text {^library\s*\(}]
-    set text [linsert $text [expr {$library + 1}] "  /* Arcs that grow with input slew less than the block's own timing carry a correction k s along that slew, noted in each arc. */"]
+    set text [linsert $text [expr {$library + 1}] "  /* Arcs that read optimistic against the block's own timing at an index of their tables are raised to it there, as noted in each arc. */"]
   }
   write_text $target [join $text \n]
   return $records
 }
 
-# one port's worst path with a clock: the slack negated for an input, the arrival for an output
-proc flat_value {port side clock} {
-  set object [get_ports $port]
-  set input [expr {[get_property $object direction] eq "input"}]
-  set worst ""
-  foreach path_end [find_timing_paths [expr {$input ? "-from" : "-to"}] $object -path_delay $side \
-    -group_path_count 1 -scenes model] {
-    set path_clock [get_property $path_end [expr {$input ? "endpoint_clock" : "startpoint_clock"}]]
-    if {$path_clock eq "" || $path_clock eq "NULL" || [get_full_name $path_clock] ne $clock} continue
-    if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
-      set worst $path_end
+# worst pulse width that each clock and polarity needs at its port: the port's pulse width less the
+# smallest slack, and the same without the clock reconvergence credit, which the model leaves out
+proc pulse_needs {} {
+  with_output_to_variable report {report_check_types -min_pulse_width -verbose -max_count 10000000 -digits 3}
+  set pattern {^\s*[-\d.]+\s+([-\d.]+)\s+clock (\w+) \((?:rise|fall) edge\)$|^\s*([-\d.]+)\s+[-\d.]+\s+clock reconvergence pessimism$|required pulse width \((high|low)\)$|^\s*([-\d.]+)\s+slack\M}
+  set needs {}
+  set edges {}
+  set credit 0.0
+  foreach {- time clock value polarity slack} [regexp -all -inline -line $pattern $report] {
+    if {$clock ne ""} {
+      lappend edges $time $clock
+    } elseif {$value ne ""} {
+      set credit $value
+    } elseif {$polarity ne ""} {
+      set side $polarity
+    } else {
+      lassign $edges open clock close close_clock
+      if {[llength $edges] != 4 || $clock ne $close_clock} {
+        error "pulse width check not understood: $edges"
+      }
+      set need [expr {$close - $open - $slack}]
+      foreach key [list [list $clock $side] [list $clock $side bare]] amount [list $need [expr {$need + $credit}]] {
+        if {![dict exists $needs $key] || $amount > [dict get $needs $key]} {
+          dict set needs $key $amount
+        }
+      }
+      set edges {}
+      set credit 0.0
     }
   }
-  if {$worst eq ""} {
-    error "$port $side: no path with $clock at a probe point"
+  if {![dict size $needs]} {
+    error "no pulse width check reported"
   }
-  return [expr {$input ? -[get_property $worst slack] : [get_property $worst arrival]}]
+  return $needs
+}
+
+# a number of the model constraints
+proc sdc_number {text pattern} {
+  if {![regexp -line $pattern $text -> value]} {
+    error "the model constraints have no line matching $pattern"
+  }
+  return $value
 }
 
 file mkdir $reports_dir
@@ -642,7 +716,13 @@ if {$view_mode eq "model"} {
   set written $reports_dir/${cell}_${view_corner}_written.lib
   write_timing_model -scene model -library_name ${cell}_$view_corner -cell_name $cell $written
 
-  # flat timing of every port under the model constraints, for the arc comparison
+  set derated $reports_dir/${cell}_${view_corner}_derated.lib
+  set counts [derate_model $written $derated [expr {1.0 + $timing(derate)}] [expr {1.0 - $timing(derate)}]]
+  puts "model $view_corner: scaled arcs [join [lmap {type count} $counts { string cat "$count $type" }] {, }]"
+  set model [read_model $derated]
+  set indices [model_indices $model]
+
+  # budgets and uncertainties that turn a port's slack into the value of its arc
   set budget_of {}
   foreach budget $budgets {
     dict with budget {
@@ -651,180 +731,242 @@ if {$view_mode eq "model"} {
       }
     }
   }
+  set handle [open $model_sdc]
+  set model_text [read $handle]
+  close $handle
+  set setup_uncertainty [sdc_number $model_text {^set_clock_uncertainty -setup (\S+) \[all_clocks\]}]
+  set hold_uncertainty [sdc_number $model_text {^set_clock_uncertainty -hold (\S+) \[all_clocks\]}]
+  set max_delays {}
+  foreach {- delay port} [regexp -all -inline -line \
+    {^set_max_delay (\S+) -ignore_clock_latency -from \[get_ports \{?([\w\[\]]+)\}?\]\s*$} $model_text] {
+    dict set max_delays $port $delay
+  }
 
-  # comparison points: slew at the clock ports and at the other inputs (ps), load on the outputs (fF)
-  # Across the four points every arc meets both values of each of its two table variables. The clock
-  # tree and the period depend on neither the data slew nor the load, so they are timed once a clock slew.
-  set compare_points {{0 0 0} {0 40 20} {40 0 20} {40 40 0}}
+  # comparison points
+  # Point (i, j) sets each clock port to the i-th value of its slew indices, each other input to the
+  # j-th of its own slew indices and each output to its j-th load, a short list keeping its last
+  # value. A port's arcs depend only on its own slew or load and its clock's slew, so the points
+  # read every entry of every compared table on its indices. The clock tree, period and pulse width
+  # depend on the clock slew alone and are timed once for each i.
   set data_inputs [all_inputs -no_clocks]
   set data_names [lmap port $data_inputs { get_full_name $port }]
-  set clock_ports {}
+  set clock_names {}
   foreach port [all_inputs] {
     if {[get_full_name $port] ni $data_names} {
-      lappend clock_ports $port
+      lappend clock_names [get_full_name $port]
     }
   }
-  set clock_slews {}
-  set flat {}
+  set output_names [lmap port [all_outputs] { get_full_name $port }]
+  set clock_count [tcl::mathfunc::max {*}[lmap name $clock_names { llength [indices_of $indices clock $name] }]]
+  set port_count [tcl::mathfunc::max {*}[lmap name $data_names { llength [indices_of $indices data $name] }] \
+    {*}[lmap name $output_names { llength [indices_of $indices load $name] }]]
+  array set type_of {input,max setup_rising input,min hold_rising output,max rising_edge output,min rising_edge_early}
 
+  set samples {}
   set handle [open $reports_dir/ports_$view_corner.txt w]
-  puts $handle "# point clock_slew data_slew load (ps, ps, fF)"
-  puts $handle "# arc port direction side clock period budget slack arrival required clock_early clock_late (ps)"
-  foreach compare_point $compare_points {
-    lassign $compare_point clock_slew data_slew load
-    set_input_transition $data_slew $data_inputs
-    set_input_transition $clock_slew $clock_ports
-    set_load $load [all_outputs]
-    puts $handle [join [list point $clock_slew $data_slew $load] \t]
-    foreach port [all_port_names] {
-      set object [get_ports $port]
-      set direction [get_property $object direction]
-      set input [expr {$direction eq "input"}]
-      foreach side {max min} {
-        set worst {}
-        foreach path_end [find_timing_paths [expr {$input ? "-from" : "-to"}] $object -path_delay $side \
-          -group_path_count 1 -scenes model] {
-          set clock [get_property $path_end [expr {$input ? "endpoint_clock" : "startpoint_clock"}]]
-          if {$clock eq "" || $clock eq "NULL"} {
-            set clock -
-          } else {
-            set clock [get_full_name $clock]
+  puts $handle "# point i j: the i-th clock slew and the j-th data slew or load of each port"
+  puts $handle "# arc port direction side clock period budget slack arrival required clock_early clock_late clock_slew data_slew load (ps, fF)"
+  puts $handle "# tree clock min_rise min_fall max_rise max_fall clock_slew"
+  puts $handle "# period clock period clock_slew"
+  puts $handle "# pulse clock high low high_without_credit low_without_credit clock_slew"
+  for {set i 0} {$i < $clock_count} {incr i} {
+    set clock_slew {}
+    foreach name $clock_names {
+      dict set clock_slew $name [at_position [indices_of $indices clock $name] $i]
+      set_input_transition [dict get $clock_slew $name] [get_ports $name]
+    }
+    for {set j 0} {$j < $port_count} {incr j} {
+      set port_slew {}
+      set groups {}
+      foreach name $data_names {
+        dict set port_slew $name [at_position [indices_of $indices data $name] $j]
+        dict lappend groups [dict get $port_slew $name] $name
+      }
+      dict for {value names} $groups {
+        set_input_transition $value [get_ports $names]
+      }
+      set port_load {}
+      set groups {}
+      foreach name $output_names {
+        set total [at_position [indices_of $indices load $name] $j]
+        set capacitance [expr {[dict exists $indices [list capacitance $name]] ? [dict get $indices [list capacitance $name]] : 0.0}]
+        dict set port_load $name [list $total [format %.4f [expr {max(0.0, $total - $capacitance)}]]]
+        dict lappend groups [lindex [dict get $port_load $name] 1] $name
+      }
+      dict for {value names} $groups {
+        set_load $value [get_ports $names]
+      }
+      puts $handle [join [list point $i $j] \t]
+
+      foreach port [all_port_names] {
+        set object [get_ports $port]
+        set direction [get_property $object direction]
+        set input [expr {$direction eq "input"}]
+        foreach side {max min} {
+          set worst {}
+          foreach path_end [find_timing_paths [expr {$input ? "-from" : "-to"}] $object -path_delay $side \
+            -group_path_count 1 -scenes model] {
+            set clock [get_property $path_end [expr {$input ? "endpoint_clock" : "startpoint_clock"}]]
+            if {$clock eq "" || $clock eq "NULL"} {
+              set clock -
+            } else {
+              set clock [get_full_name $clock]
+            }
+            if {!$input} {
+              # The scaling of the clock-to-output arcs holds only for paths of standard cells.
+              foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {![get_property $pin is_port] && [get_property [get_property $pin instance] is_macro]} {
+                  error "$port: its $side path leaves macro pin [get_full_name $pin], whose derate differs"
+                }
+              }
+            }
+            if {![dict exists $worst $clock] || [get_property $path_end slack] < [get_property [dict get $worst $clock] slack]} {
+              dict set worst $clock $path_end
+            }
           }
-          if {!$input} {
-            # The scaling of the clock-to-output arcs holds only for paths of standard cells.
-            foreach point [get_property $path_end points] {
-              set pin [get_property $point pin]
-              if {![get_property $pin is_port] && [get_property [get_property $pin instance] is_macro]} {
-                error "$port: its $side path leaves macro pin [get_full_name $pin], whose derate differs"
+          dict for {clock path_end} $worst {
+            set slack [get_property $path_end slack]
+            set arrival [get_property $path_end arrival]
+            set period -
+            set budget none
+            set slew 0
+            if {$clock ne "-"} {
+              set period [get_property [get_clocks $clock] period]
+              if {[dict exists $budget_of [list $port $side $clock]]} {
+                set budget [dict get $budget_of [list $port $side $clock]]
+              }
+              if {[dict exists $clock_slew $clock]} {
+                set slew [dict get $clock_slew $clock]
+              }
+            }
+            set early -
+            set late -
+            set clock_pin [get_property $path_end endpoint_clock_pin]
+            if {$clock_pin ne "" && $clock_pin ne "NULL"} {
+              set early [get_property $clock_pin arrival_min_rise]
+              set late [get_property $clock_pin arrival_max_rise]
+            }
+            set data_slew [expr {$input ? [dict get $port_slew $port] : 0}]
+            lassign [expr {$input ? {0 0} : [dict get $port_load $port]}] total load
+            puts $handle [join [list arc $port $direction $side $clock $period $budget $slack $arrival \
+              [get_property $path_end required] $early $late $slew $data_slew $load] \t]
+
+            # the arc's value, as the read-back takes it
+            set value ""
+            if {$clock eq "-"} {
+            } elseif {!$input} {
+              set value $arrival
+            } elseif {$side eq "max" && $budget ne "none"} {
+              set value [expr {$period - $setup_uncertainty - $budget - $slack}]
+            } elseif {$side eq "max" && [dict exists $max_delays $port]} {
+              set value [expr {[dict get $max_delays $port] - $slack - $early}]
+            } elseif {$side eq "min" && $budget ne "none"} {
+              set value [expr {$budget - $hold_uncertainty - $slack}]
+            }
+            if {$value ne ""} {
+              set type $type_of($direction,$side)
+              set point [dict create related_pin_transition $slew input_net_transition $slew \
+                constrained_pin_transition $data_slew total_output_net_capacitance $total]
+              dict lappend samples [list $port $type $clock [lindex $compared_types($type) 0 0]] [list $point $value]
+            }
+          }
+        }
+      }
+
+      # input-to-output paths, which the model would give as combinational arcs
+      foreach side {max min} {
+        foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -path_delay $side \
+          -group_path_count 10000 -endpoint_path_count 1 -scenes model] {
+          set source [get_full_name [get_property $path_end startpoint]]
+          set target [get_full_name [get_property $path_end endpoint]]
+          puts $handle [join [list through $source $target $side [get_property $path_end arrival] \
+            [dict get $port_slew $source] [lindex [dict get $port_load $target] 1]] \t]
+        }
+      }
+
+      if {$j > 0} continue
+
+      # clock tree: earliest and latest arrival at the clock pins of registers and macros, from each edge
+      foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
+        set fall [expr {[get_property [get_clocks $clock] period] / 2.0}]
+        set times {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+          foreach edge {rise fall} {
+            set offset [expr {$edge eq "fall" ? $fall : 0.0}]
+            foreach side {min max} {
+              set time [get_property $pin arrival_${side}_$edge]
+              if {$time eq "" || abs($time) > 1e9} continue
+              set time [expr {$time - $offset}]
+              set key ${side}_$edge
+              if {![dict exists $times $key] || ($side eq "min" ? $time < [dict get $times $key] : $time > [dict get $times $key])} {
+                dict set times $key $time
               }
             }
           }
-          if {![dict exists $worst $clock] || [get_property $path_end slack] < [get_property [dict get $worst $clock] slack]} {
-            dict set worst $clock $path_end
-          }
         }
-        dict for {clock path_end} $worst {
-          set value [expr {$input ? -[get_property $path_end slack] : [get_property $path_end arrival]}]
-          dict lappend flat [list $port $side $clock] [list $clock_slew $data_slew $load $value]
-          set period -
-          set budget none
-          if {$clock ne "-"} {
-            set period [get_property [get_clocks $clock] period]
-            if {[dict exists $budget_of [list $port $side $clock]]} {
-              set budget [dict get $budget_of [list $port $side $clock]]
-            }
-          }
-          set early -
-          set late -
-          set clock_pin [get_property $path_end endpoint_clock_pin]
-          if {$clock_pin ne "" && $clock_pin ne "NULL"} {
-            set early [get_property $clock_pin arrival_min_rise]
-            set late [get_property $clock_pin arrival_max_rise]
-          }
-          puts $handle [join [list arc $port $direction $side $clock $period $budget [get_property $path_end slack] \
-            [get_property $path_end arrival] [get_property $path_end required] $early $late] \t]
-        }
-      }
-    }
-
-    # input-to-output paths, which the model would give as combinational arcs
-    foreach side {max min} {
-      foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -path_delay $side \
-        -group_path_count 10000 -endpoint_path_count 1 -scenes model] {
-        puts $handle [join [list through [get_full_name [get_property $path_end startpoint]] \
-          [get_full_name [get_property $path_end endpoint]] $side [get_property $path_end arrival]] \t]
-      }
-    }
-
-    if {$clock_slew in $clock_slews} continue
-    lappend clock_slews $clock_slew
-
-    # clock tree: earliest and latest arrival at the clock pins of registers and macros, from each edge
-    foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
-      set fall [expr {[get_property [get_clocks $clock] period] / 2.0}]
-      set times {}
-      foreach pin [all_registers -clock $clock -clock_pins] {
-        foreach edge {rise fall} {
-          set offset [expr {$edge eq "fall" ? $fall : 0.0}]
-          foreach side {min max} {
-            set time [get_property $pin arrival_${side}_$edge]
-            if {$time eq "" || abs($time) > 1e9} continue
-            set time [expr {$time - $offset}]
-            set key ${side}_$edge
-            if {![dict exists $times $key] || ($side eq "min" ? $time < [dict get $times $key] : $time > [dict get $times $key])} {
-              dict set times $key $time
-            }
+        set slew [dict get $clock_slew $clock]
+        puts $handle [join [list tree $clock [dict get $times min_rise] [dict get $times min_fall] \
+          [dict get $times max_rise] [dict get $times max_fall] $slew] \t]
+        set point [dict create input_net_transition $slew related_pin_transition $slew]
+        foreach side {min max} {
+          foreach edge {rise fall} {
+            dict lappend samples [list $clock ${side}_clock_tree_path "" cell_$edge] [list $point [dict get $times ${side}_$edge]]
           }
         }
       }
-      puts $handle [join [list tree $clock [dict get $times min_rise] [dict get $times min_fall] \
-        [dict get $times max_rise] [dict get $times max_fall]] \t]
-    }
-    with_output_to_variable periods {report_clock_min_period}
-    foreach {line clock period} [regexp -all -inline -line {^(\S+) period_min = (\S+)} $periods] {
-      puts $handle [join [list period $clock $period] \t]
+      with_output_to_variable periods {report_clock_min_period}
+      foreach {line clock period} [regexp -all -inline -line {^(\S+) period_min = (\S+)} $periods] {
+        set slew [dict get $clock_slew $clock]
+        puts $handle [join [list period $clock $period $slew] \t]
+        dict lappend samples [list $clock minimum_period $clock {rise_constraint fall_constraint}] \
+          [list [dict create related_pin_transition $slew] $period]
+      }
+      set needs [pulse_needs]
+      foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
+        set slew [dict get $clock_slew $clock]
+        set values {}
+        foreach key [list [list $clock high] [list $clock low] [list $clock high bare] [list $clock low bare]] {
+          if {![dict exists $needs $key]} {
+            error "$clock: no pulse width check"
+          }
+          lappend values [format %.3f [dict get $needs $key]]
+        }
+        puts $handle [join [concat pulse $clock $values $slew] \t]
+        foreach table {rise_constraint fall_constraint} need [lrange $values 0 1] {
+          dict lappend samples [list $clock min_pulse_width $clock $table] [list [dict create related_pin_transition $slew] $need]
+        }
+      }
     }
   }
   close $handle
 
-  set derated $reports_dir/${cell}_${view_corner}_derated.lib
-  set counts [derate_model $written $derated [expr {1.0 + $timing(derate)}] [expr {1.0 - $timing(derate)}]]
-  puts "model $view_corner: scaled arcs [join [lmap {type count} $counts { string cat "$count $type" }] {, }]"
-  set corrections [correct_slew_growth $derated $views_dir/${cell}_$view_corner.lib $flat]
-
-  # flat timing at every index of a corrected arc's slew axis, between and beyond the sampled slews
-  set probe_points {}
-  set number 0
-  foreach record $corrections {
-    foreach probe [dict get $record probes] {
-      lassign $probe point low model
-      dict lappend probe_points $point [list $number $low $model]
-    }
-    incr number
-  }
-  set probe_lines {}
-  dict for {point entries} $probe_points {
-    lassign $point clock_slew data_slew load
-    set_input_transition $data_slew $data_inputs
-    set_input_transition $clock_slew $clock_ports
-    set_load $load [all_outputs]
-    foreach entry $entries {
-      lassign $entry number low model
-      set record [lindex $corrections $number]
-      lassign $slew_arcs([dict get $record type]) side - slew_position - - - sign
-      set growth [expr {[flat_value [dict get $record pin] $side [dict get $record related]] - $low}]
-      lappend probe_lines [join [list probe [dict get $record pin] [dict get $record type] [dict get $record related] \
-        [lindex $point $slew_position] [format %.3f $growth] [format %.3f $model] \
-        [format %.3f [expr {$sign * ($growth - $model)}]]] \t]
-    }
-  }
-
-  set handle [open $reports_dir/slew_growth_$view_corner.txt w]
-  puts $handle "# shortfall floor $slew_shortfall_floor ps"
-  puts $handle "# arc pin timing_type related_pin slew_variable shortfall_per_pair k corrected (ps, ps/ps)"
-  puts $handle "# probe pin timing_type related_pin slew flat_growth model_growth optimism (ps)"
+  set records [correct_model $model $samples $views_dir/${cell}_$view_corner.lib]
+  set handle [open $reports_dir/corrections_$view_corner.txt w]
+  puts $handle "# floor $correction_floor ps"
+  puts $handle "# arc pin timing_type related_pin points points_short largest_optimism corrected (ps)"
   set types {}
-  set largest {}
-  foreach record $corrections {
-    set shortfalls [lmap value [dict get $record shortfalls] { format %.3f $value }]
-    set corrected [dict get $record corrected]
-    puts $handle [join [concat arc [lmap name {pin type related variable} { dict get $record $name }] \
-      [list [join $shortfalls ,] [format %.5f [dict get $record k]] [expr {$corrected ? "yes" : "no"}]]] \t]
+  set worst {}
+  foreach record $records {
+    lassign [lmap name {pin type related points short largest corrected} { dict get $record $name }] \
+      pin type related points short largest corrected
+    puts $handle [join [list arc $pin $type [expr {$related eq "" ? "-" : $related}] $points $short \
+      [format %.3f $largest] [expr {$corrected ? "yes" : "no"}]] \t]
     if {$corrected} {
-      dict incr types [dict get $record type]
-      if {$largest eq "" || [dict get $record k] > [dict get $largest k]} {
-        set largest $record
-      }
+      dict incr types $type
+    }
+    if {$worst eq "" || $largest > [dict get $worst largest]} {
+      set worst $record
     }
   }
-  puts -nonewline $handle [join $probe_lines \n]\n
   close $handle
   set count [tcl::mathop::+ 0 {*}[dict values $types]]
-  set text "model $view_corner: input-slew correction on $count of [llength $corrections] sampled arcs"
+  set text [format "model %s: %d of %d compared arcs raised to the flat timing" $view_corner $count [llength $records]]
   if {$count} {
-    append text " ([join [lmap {type number} $types { string cat "$number $type" }] {, }]), largest k" \
-      [format " %.5f ps/ps (%s %s)" [dict get $largest k] [dict get $largest pin] [dict get $largest type]]
+    append text " ([join [lmap {type number} $types { string cat "$number $type" }] {, }])"
   }
+  append text [format ", largest optimism before %.3f ps (%s %s), %d points" [dict get $worst largest] \
+    [dict get $worst pin] [dict get $worst type] [expr {$clock_count * $port_count}]]
   puts $text
   puts "views: model $view_corner written to $views_dir"
   exit

@@ -31,6 +31,7 @@ class Result:
         self.name = name
         self.failures = []
         self.notes = []
+        self.failed_at = set()
 
     def fail(self, message):
         self.failures.append(message)
@@ -572,8 +573,15 @@ def pins_of(group):
             yield from pins_of(child)
 
 
+INDEX_SNAP = 5e-4
+
+
 def axis_weights(axis, point):
-    """(index, weight) pairs of a linear lookup on one axis, extended beyond its ends."""
+    """(index, weight) pairs of a linear lookup on one axis, extended beyond its ends. A point within
+    INDEX_SNAP of an index reads that index alone."""
+    for index, value in enumerate(axis):
+        if abs(point - value) <= INDEX_SNAP:
+            return [(index, 1.0)]
     if len(axis) == 1:
         return [(0, 1.0)]
     index = 0
@@ -596,20 +604,26 @@ def table_axes(table, templates):
     return axes
 
 
+def table_rows(table, templates):
+    if not hasattr(table, "parsed"):
+        table.parsed = (table_axes(table, templates),
+                        [[float(value) for value in row.split(",")] for row in table.attributes["values"][0]])
+    return table.parsed
+
+
 def table_value(table, templates, point):
-    """Value of a Liberty table at the given variables, and whether the point lies on an index of
-    every axis."""
-    axes = table_axes(table, templates)
-    rows = [[float(value) for value in row.split(",")] for row in table.attributes["values"][0]]
+    """Value of a Liberty table at the given variables, and the entry read when the point lies on an
+    index of every axis (None otherwise)."""
+    axes, rows = table_rows(table, templates)
     if not axes:
-        return rows[0][0], True
+        return rows[0][0], ()
     weights = [axis_weights(axis, point[name]) for name, axis in axes]
-    on_index = all(any(weight == 1.0 for _, weight in pairs) for pairs in weights)
+    entry = tuple(pairs[0][0] for pairs in weights) if all(len(pairs) == 1 for pairs in weights) else None
     if len(axes) == 1:
-        return sum(weight * rows[0][index] for index, weight in weights[0]), on_index
+        return sum(weight * rows[0][index] for index, weight in weights[0]), entry
     value = sum(first_weight * second_weight * rows[first][second]
                 for first, first_weight in weights[0] for second, second_weight in weights[1])
-    return value, on_index
+    return value, entry
 
 
 def model_arcs(library):
@@ -652,33 +666,32 @@ def model_constraints(text):
     return facts
 
 
-# Arc kinds: how the model's value is read and what it must equal in the flat timing.
+# Arc kinds: how the model's value is read, what it must equal in the flat timing, and the sign of a
+# pessimistic difference.
 # Setup S = T - U - B - slack for a budget B (late data, early capture clock); a port bounded by
 # set_max_delay D -ignore_clock_latency gives S = D - slack - early clock arrival at the register.
 # Hold H = B - U - slack. A clock-to-output arc is the arrival at the port from the ideal clock edge.
+# A pulse width arc is the port's pulse width less the worst slack of the clock's pins.
 ARC_KINDS = {
-    ("input", "max"): ("setup", "setup_rising", False, ("rise_constraint", "fall_constraint"), max),
-    ("input", "min"): ("hold", "hold_rising", False, ("rise_constraint", "fall_constraint"), max),
-    ("output", "max"): ("clock-to-output max", "rising_edge", False, ("cell_rise", "cell_fall"), max),
-    ("output", "min"): ("clock-to-output min", "rising_edge", True, ("cell_rise", "cell_fall"), min),
+    ("input", "max"): ("setup", "setup_rising", False, ("rise_constraint", "fall_constraint"), max, 1),
+    ("input", "min"): ("hold", "hold_rising", False, ("rise_constraint", "fall_constraint"), max, 1),
+    ("output", "max"): ("clock-to-output max", "rising_edge", False, ("cell_rise", "cell_fall"), max, 1),
+    ("output", "min"): ("clock-to-output min", "rising_edge", True, ("cell_rise", "cell_fall"), min, -1),
 }
-NOT_COMPARED = {"min_pulse_width"}
+ARC_ORDER = ["setup", "hold", "clock-to-output max", "clock-to-output min", "input-to-output max",
+             "input-to-output min", "clock tree min", "clock tree max", "minimum period", "pulse width"]
+RECORD_FIELDS = {"arc": 15, "through": 7, "tree": 7, "period": 4, "pulse": 7}
 
 
 def read_points(ports_file, result):
-    """The flat timing of the model session, as a list of (point, records)."""
+    """The flat timing of the model session, as a list of ((i, j), records)."""
     points = []
     for line in open(ports_file):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.rstrip("\n").split("\t")
-        if fields[0] == "point" and len(fields) == 4:
-            try:
-                clock_slew, data_slew, load = (float(value) for value in fields[1:])
-            except ValueError:
-                result.fail(f"{ports_file}: unparsed line {line.strip()}")
-                continue
-            points.append(({"clock_slew": clock_slew, "data_slew": data_slew, "load": load}, []))
+        if fields[0] == "point" and len(fields) == 3 and all(field.isdigit() for field in fields[1:]):
+            points.append(((int(fields[1]), int(fields[2])), []))
         elif not points:
             result.fail(f"{ports_file}: a record before the first point: {line.strip()}")
         else:
@@ -686,15 +699,17 @@ def read_points(ports_file, result):
     return points
 
 
-def point_label(point):
-    return f"clock {point['clock_slew']:g} ps, data {point['data_slew']:g} ps, load {point['load']:g} fF"
+def point_label(variables, names):
+    parts = {"clock": f"clock {variables.get('clock_slew', 0):g} ps", "data": f"data {variables.get('data_slew', 0):g} ps",
+             "load": f"load {variables.get('load', 0):g} fF"}
+    return ", ".join(parts[name] for name in names)
 
 
-ARC_ORDER = ["setup", "hold", "clock-to-output max", "clock-to-output min", "input-to-output max",
-             "input-to-output min", "clock tree min", "clock tree max", "minimum period"]
-
-
-def check_arcs(liberty_text, ports_file, model_sdc, corner, result, report):
+def check_arcs(liberty_text, ports_file, model_sdc, corner, result, report, rows=None):
+    """Every model arc against the flat timing at every point of the model session. A point more than
+    OPTIMISM_TOLERANCE_PS optimistic fails, and so does one more than ARC_TOLERANCE_PS pessimistic
+    (for pulse width arcs, against the flat timing without the clock reconvergence credit, which the
+    model writer leaves out). Every entry of every compared table must be read on its indices."""
     try:
         library = parse_liberty(liberty_text)
         arcs, templates = model_arcs(library)
@@ -706,10 +721,9 @@ def check_arcs(liberty_text, ports_file, model_sdc, corner, result, report):
         result.fail(f"no flat port timing in {ports_file}")
         return
     points = read_points(ports_file, result)
+    rows = [] if rows is None else rows
     used = set()
-    coverage = {}
-    lookups = [0, 0]
-    rows = []
+    entries = {}
 
     def model_value(key, names, pick, variables):
         found = arcs.get(key, [])
@@ -718,46 +732,66 @@ def check_arcs(liberty_text, ports_file, model_sdc, corner, result, report):
             return None
         used.add(key)
         timing, capacitance = found[0]
-        variables = dict(variables, total_output_net_capacitance=variables["load"] + capacitance)
+        variables = dict(variables, total_output_net_capacitance=variables["load"] + capacitance,
+                         related_pin_transition=variables["clock_slew"], input_net_transition=variables["clock_slew"],
+                         constrained_pin_transition=variables["data_slew"])
+        if "through" in variables:
+            variables["input_net_transition"] = variables["data_slew"]
         values = []
         try:
             for table in timing.groups:
                 if table.kind not in names:
                     continue
-                value, on_index = table_value(table, templates, variables)
+                value, entry = table_value(table, templates, variables)
                 values.append(value)
-                lookups[0] += on_index
-                lookups[1] += 1
-                for name, _ in table_axes(table, templates):
-                    coverage.setdefault((key, name), set()).add(variables[name])
+                axes, rows_of_table = table_rows(table, templates)
+                seen = entries.setdefault((key, table.kind), (
+                    max(1, len(rows_of_table)) * max(1, len(rows_of_table[0])), set()))
+                if entry is not None:
+                    seen[1].add(entry)
+            if not values:
+                result.fail(f"{key[0]} {key[1]}: no {' or '.join(names)} table")
+                return None
             return pick(values)
-        except (ValueError, KeyError) as error:
+        except (ValueError, KeyError, IndexError) as error:
             result.fail(f"{key[0]} {key[1]}: table not read: {error}")
             return None
 
-    def compare(point, kind, name, clock, model, expected, detail):
+    def compare(variables, label_names, kind, name, clock, model, expected, sign, detail, bound=None):
         if model is None:
             return
-        difference = model - expected
-        rows.append((point_label(point), kind, name, clock, expected, model, difference, detail))
-        if abs(difference) > ARC_TOLERANCE_PS:
-            result.fail(f"at {point_label(point)}: {name} {kind}: model {model:.2f} ps, flat timing {expected:.2f} ps")
+        label = point_label(variables, label_names)
+        optimism = sign * (expected - model)
+        pessimism = sign * (model - (expected if bound is None else bound))
+        arc = clock if kind in ("clock tree min", "clock tree max", "pulse width") else name
+        rows.append({"label": label, "kind": kind, "name": name, "arc": arc, "clock": clock, "flat": expected,
+                     "model": model, "optimism": optimism, "pessimism": pessimism, "detail": detail,
+                     "variables": variables})
+        if optimism > OPTIMISM_TOLERANCE_PS:
+            result.failed_at.add((label, name))
+            result.fail(f"at {label}: {name} {kind}: model {model:.3f} ps, flat timing {expected:.3f} ps, "
+                        f"{optimism:.3f} ps optimistic")
+        elif pessimism > ARC_TOLERANCE_PS:
+            result.failed_at.add((label, name))
+            result.fail(f"at {label}: {name} {kind}: model {model:.3f} ps, flat timing "
+                        f"{expected if bound is None else bound:.3f} ps, {pessimism:.3f} ps pessimistic")
 
-    for point, records in points:
-        # the clock pin's slew for clocked arcs, the data pin's for input-to-output arcs
-        clocked = {"related_pin_transition": point["clock_slew"], "constrained_pin_transition": point["data_slew"],
-                   "input_net_transition": point["clock_slew"], "load": point["load"]}
-        through = dict(clocked, input_net_transition=point["data_slew"])
+    for _, records in points:
         for fields in records:
+            if RECORD_FIELDS.get(fields[0]) != len(fields):
+                result.fail(f"{ports_file}: unparsed line {' '.join(fields)}")
+                continue
             try:
-                if fields[0] == "arc" and len(fields) == 12:
-                    port, direction, side, clock, period, budget, slack, arrival, required, early, late = fields[1:]
-                    kind, timing_type, early_group, names, pick = ARC_KINDS[(direction, side)]
+                if fields[0] == "arc":
+                    port, direction, side, clock, period, budget, slack, arrival, required, early, late = fields[1:12]
+                    variables = {"clock_slew": float(fields[12]), "data_slew": float(fields[13]),
+                                 "load": float(fields[14])}
+                    kind, timing_type, early_group, names, pick, sign = ARC_KINDS[(direction, side)]
                     if clock == "-":
                         result.fail(f"{port} {side}: the flat timing has an unclocked path, which no arc models")
                         continue
                     slack, arrival = float(slack), float(arrival)
-                    model = model_value((port, timing_type, clock, early_group), names, pick, clocked)
+                    model = model_value((port, timing_type, clock, early_group), names, pick, variables)
                     if kind == "setup" and budget != "none":
                         expected = float(period) - facts["setup_uncertainty"] - float(budget) - slack
                         detail = f"budget {float(budget):.2f}, slack {slack:.2f}"
@@ -773,170 +807,187 @@ def check_arcs(liberty_text, ports_file, model_sdc, corner, result, report):
                     else:
                         result.fail(f"{port} {kind}: no budget and no max delay, so the flat value is unknown")
                         continue
-                    compare(point, kind, port, clock, model, expected, detail)
-                elif fields[0] == "through" and len(fields) == 5:
-                    source, target, side, arrival = fields[1:]
+                    label_names = ("clock", "load") if direction == "output" else ("clock", "data")
+                    compare(variables, label_names, kind, port, clock, model, expected, sign, detail)
+                elif fields[0] == "through":
+                    source, target, side, arrival = fields[1:5]
+                    variables = {"clock_slew": 0.0, "data_slew": float(fields[5]), "load": float(fields[6]),
+                                 "through": True}
                     key = (target, "combinational", source, side == "min")
-                    model = model_value(key, ("cell_rise", "cell_fall"), max if side == "max" else min, through)
-                    compare(point, f"input-to-output {side}", f"{source}->{target}", "-", model, float(arrival), "")
-                elif fields[0] == "tree" and len(fields) == 6:
+                    model = model_value(key, ("cell_rise", "cell_fall"), max if side == "max" else min, variables)
+                    compare(variables, ("data", "load"), f"input-to-output {side}", f"{source}->{target}", "-", model,
+                            float(arrival), 1 if side == "max" else -1, "")
+                elif fields[0] == "tree":
                     clock = fields[1]
-                    times = dict(zip(("min_rise", "min_fall", "max_rise", "max_fall"), map(float, fields[2:])))
+                    times = dict(zip(("min_rise", "min_fall", "max_rise", "max_fall"), map(float, fields[2:6])))
+                    variables = {"clock_slew": float(fields[6]), "data_slew": 0.0, "load": 0.0}
                     for side in ("min", "max"):
                         for edge in ("rise", "fall"):
                             model = model_value((clock, f"{side}_clock_tree_path", None, False), (f"cell_{edge}",),
-                                                max, clocked)
-                            compare(point, f"clock tree {side}", f"{clock} {edge}", clock, model,
-                                    times[f"{side}_{edge}"], "")
-                elif fields[0] == "period" and len(fields) == 3:
+                                                max, variables)
+                            compare(variables, ("clock",), f"clock tree {side}", f"{clock} {edge}", clock, model,
+                                    times[f"{side}_{edge}"], 1 if side == "max" else -1, "")
+                elif fields[0] == "period":
                     clock = fields[1]
-                    model = model_value((clock, "minimum_period", clock, False), ("rise_constraint",), max, clocked)
-                    compare(point, "minimum period", clock, clock, model, float(fields[2]), "")
-                else:
-                    result.fail(f"{ports_file}: unparsed line {' '.join(fields)}")
+                    variables = {"clock_slew": float(fields[3]), "data_slew": 0.0, "load": 0.0}
+                    model = model_value((clock, "minimum_period", clock, False), ("rise_constraint", "fall_constraint"),
+                                        max, variables)
+                    compare(variables, ("clock",), "minimum period", clock, clock, model, float(fields[2]), 1, "")
+                elif fields[0] == "pulse":
+                    clock = fields[1]
+                    high, low, high_bare, low_bare = map(float, fields[2:6])
+                    variables = {"clock_slew": float(fields[6]), "data_slew": 0.0, "load": 0.0}
+                    for table, polarity, need, bare in (("rise_constraint", "high", high, high_bare),
+                                                        ("fall_constraint", "low", low, low_bare)):
+                        model = model_value((clock, "min_pulse_width", clock, False), (table,), max, variables)
+                        compare(variables, ("clock",), "pulse width", f"{clock} {polarity}", clock, model, need, 1,
+                                f"without the reconvergence credit {bare:.2f}", bound=bare)
             except (ValueError, KeyError) as error:
                 result.fail(f"{ports_file}: unparsed line {' '.join(fields)} ({error})")
 
-    # every table variable of every compared arc at two values at least
-    single = sorted((key, name) for (key, name), values in coverage.items() if len(values) < 2)
-    for key, name in single[:10]:
-        result.fail(f"{key[0]} {key[1]} (related {key[2]}) compared at one {name} only")
-    if len(single) > 10:
-        result.fail(f"{len(single) - 10} more arc variables compared at one value only")
+    # every entry of every compared table read on its indices
+    missing = sorted((key, kind, total - len(seen)) for (key, kind), (total, seen) in entries.items()
+                     if len(seen) < total)
+    for key, kind, count in missing[:10]:
+        result.fail(f"{key[0]} {key[1]} (related {key[2]}): {count} entries of the {kind} table never compared")
+    if len(missing) > 10:
+        result.fail(f"{len(missing) - 10} more tables with entries never compared")
 
     left = sorted(key for key in arcs if key not in used)
-    skipped = [key for key in left if key[1] in NOT_COMPARED]
     for key in left:
-        if key[1] not in NOT_COMPARED:
-            result.fail(f"model arc {key[1]} of {key[0]} (related {key[2]}) has no path in the flat timing")
+        result.fail(f"model arc {key[1]} of {key[0]} (related {key[2]}) has no path in the flat timing")
     if not rows:
         result.fail("no arc compared")
-
-    def largest(selected):
-        kinds = {}
-        for row in selected:
-            entry = kinds.setdefault(row[1], [0, row])
-            entry[0] += 1
-            if abs(row[6]) > abs(entry[1][6]):
-                entry[1] = row
-        return kinds
-
-    kinds = largest(rows)
+    kinds = {}
+    for row in rows:
+        entry = kinds.setdefault(row["kind"], {"count": 0, "arcs": set(), "optimism": row, "pessimism": row})
+        entry["count"] += 1
+        entry["arcs"].add(row["arc"])
+        if row["optimism"] > entry["optimism"]["optimism"]:
+            entry["optimism"] = row
+        if row["pessimism"] > entry["pessimism"]["pessimism"]:
+            entry["pessimism"] = row
     for kind in ARC_ORDER:
         if kind not in kinds and not kind.startswith("input-to-output"):
             result.fail(f"no {kind} arc compared")
+
     summary = []
-    labels = list(dict.fromkeys(row[0] for row in rows))
-    for label in labels:
-        by_kind = largest([row for row in rows if row[0] == label])
-        parts = [f"{kind} {by_kind[kind][0]}, largest {by_kind[kind][1][6]:+.2f} ps ({by_kind[kind][1][2]})"
-                 for kind in ARC_ORDER if kind in by_kind]
-        if not any(kind.startswith("input-to-output") for kind in by_kind):
-            parts.append("input-to-output 0 (none in the model or the flat timing)")
-        summary.append(f"at {label}: " + "; ".join(parts))
-    result.note(f"{len(rows)} arc comparisons at {len(points)} points, {lookups[0]} of {lookups[1]} table "
-                f"lookups on an index of every axis (tolerance {ARC_TOLERANCE_PS} ps)")
+    for kind in ARC_ORDER:
+        if kind not in kinds:
+            continue
+        entry = kinds[kind]
+        worst, largest = entry["optimism"], entry["pessimism"]
+        text = (f"{kind}: {len(entry['arcs'])} arcs, {entry['count']} comparisons, worst optimism "
+                f"{worst['optimism']:+.3f} ps ({worst['name']} at {worst['label']}), largest pessimism "
+                f"{largest['pessimism']:.3f} ps ({largest['name']} at {largest['label']})")
+        if kind == "pulse width":
+            credit = max((row for row in rows if row["kind"] == kind), key=lambda row: -row["optimism"])
+            text += (f" beyond the flat timing without its reconvergence credit, and up to {-credit['optimism']:.3f} ps "
+                     f"({credit['name']} at {credit['label']}) against the flat timing with it")
+        summary.append(text)
+    if not any(kind.startswith("input-to-output") for kind in kinds):
+        summary.append("input-to-output: none in the model or the flat timing")
+    total = sum(count for count, _ in entries.values())
+    read = sum(len(seen) for _, seen in entries.values())
+    worst = max(rows, key=lambda row: row["optimism"], default=None)
+    largest = max(rows, key=lambda row: row["pessimism"], default=None)
+    result.note(f"{len(rows)} arc comparisons of {len(used)} arcs at {len(points)} points, {read} of {total} table "
+                f"entries compared on their indices (optimism limit {OPTIMISM_TOLERANCE_PS} ps, pessimism limit "
+                f"{ARC_TOLERANCE_PS} ps)")
+    if worst:
+        result.note(f"worst optimism {worst['optimism']:+.3f} ps ({worst['name']} {worst['kind']} at {worst['label']}), "
+                    f"largest pessimism {largest['pessimism']:.3f} ps ({largest['name']} {largest['kind']} at "
+                    f"{largest['label']})")
     for line in summary:
         result.note(line)
-    if skipped:
-        result.note(f"not compared: {len(skipped)} {', '.join(sorted({key[1] for key in skipped}))} arcs of "
-                    f"{', '.join(sorted({key[0] for key in skipped}))}")
 
     report.append(f"corner {corner}")
     report.append(f"  setup uncertainty {facts['setup_uncertainty']:g} ps, hold uncertainty "
-                  f"{facts['hold_uncertainty']:g} ps, derates {facts['late']:g} late and {facts['early']:g} early, "
-                  f"tolerance {ARC_TOLERANCE_PS:g} ps")
-    report.append(f"  {lookups[0]} of {lookups[1]} table lookups on an index of every axis, the others interpolated")
+                  f"{facts['hold_uncertainty']:g} ps, derates {facts['late']:g} late and {facts['early']:g} early")
+    report.append(f"  {len(rows)} comparisons at {len(points)} points, {read} of {total} table entries on their indices")
     for line in summary:
         report.append(f"  {line}")
     report.append("")
-    report.append(f"  {'point':<38} {'arc':<20} {'port':<26} {'clock':<11} {'flat':>9} {'model':>9} {'diff':>7}  from")
-    for label, kind, name, clock, expected, model, difference, detail in sorted(rows, key=lambda row: -abs(row[6])):
-        report.append(f"  {label:<38} {kind:<20} {name:<26} {clock:<11} {expected:9.2f} {model:9.2f} "
-                      f"{difference:+7.2f}  {detail}")
-    if skipped:
-        report.append(f"  not compared: {', '.join(f'{key[0]} {key[1]}' for key in skipped)}")
+    report.append(f"  {'point':<30} {'arc':<20} {'port':<26} {'clock':<11} {'flat':>9} {'model':>9} {'optimism':>8}  from")
+    for row in sorted(rows, key=lambda row: -row["optimism"]):
+        report.append(f"  {row['label']:<30} {row['kind']:<20} {row['name']:<26} {row['clock']:<11} {row['flat']:9.3f} "
+                      f"{row['model']:9.3f} {row['optimism']:+8.3f}  {row['detail']}")
     report.append("")
 
 
-SLEW_NOTE = re.compile(r"timing_type\s*:\s*(\w+)\s*;\s*/\* input-slew correction: ([-+\d.]+) ps per ps of (\w+) \*/"
-                       r"(\s*sdf_cond\s*:)?")
+CORRECTION_NOTE = re.compile(r"timing_type\s*:\s*(\w+)\s*;\s*/\* raised to the flat timing at (\d+) of (\d+) points, "
+                             r"at most ([-\d.]+) ps \*/(\s*sdf_cond\s*:)?")
 
 
-def read_slew_growth(path, result):
-    """The arcs and probes of the model writer's input-slew report."""
+def read_corrections(path, result):
+    """The arcs of the model writer's correction report."""
     arcs = []
-    probes = []
     if not Path(path).is_file():
-        result.fail(f"no input-slew report in {path}")
-        return arcs, probes
+        result.fail(f"no correction report in {path}")
+        return arcs
     for line in open(path):
         if line.startswith("#") or not line.strip():
             continue
         fields = line.rstrip("\n").split("\t")
         try:
             if fields[0] == "arc" and len(fields) == 8 and fields[7] in ("yes", "no"):
-                shortfalls = [float(value) for value in fields[5].split(",")]
-                arcs.append({"pin": fields[1], "type": fields[2], "related": fields[3], "variable": fields[4],
-                             "shortfalls": shortfalls, "k": float(fields[6]), "corrected": fields[7] == "yes"})
-            elif fields[0] == "probe" and len(fields) == 8:
-                probes.append({"pin": fields[1], "type": fields[2], "slew": float(fields[4]),
-                               "flat": float(fields[5]), "model": float(fields[6]), "optimism": float(fields[7])})
+                arcs.append({"pin": fields[1], "type": fields[2], "related": fields[3], "points": int(fields[4]),
+                             "short": int(fields[5]), "largest": float(fields[6]), "corrected": fields[7] == "yes"})
             else:
                 result.fail(f"{path}: unparsed line {line.strip()}")
         except ValueError:
             result.fail(f"{path}: unparsed line {line.strip()}")
     if not arcs:
         result.fail(f"{path}: no arc")
-    return arcs, probes
+    return arcs
 
 
-def check_slew_correction(liberty_text, path, corner, result, report):
-    """The input-slew corrections that the writer reports are the ones the model carries."""
-    arcs, probes = read_slew_growth(path, result)
-    reported = {(arc["pin"], arc["type"]): arc["k"] for arc in arcs if arc["corrected"]}
+def check_corrections(liberty_text, path, corner, result, report):
+    """The corrections that the writer reports are the ones the model carries."""
+    arcs = read_corrections(path, result)
+    reported = {(arc["pin"], arc["type"], arc["related"]): arc for arc in arcs if arc["corrected"]}
     written = {}
-    for match in SLEW_NOTE.finditer(liberty_text):
+    for match in CORRECTION_NOTE.finditer(liberty_text):
         start = liberty_text.rfind('pin("', 0, match.start())
         pin = liberty_text[start + 5:liberty_text.index('"', start + 5)] if start >= 0 else "?"
-        kind = match.group(1) + ("_early" if match.group(4) else "")
-        written[(pin, kind)] = abs(float(match.group(2)))
+        group = liberty_text.rfind("timing()", 0, match.start())
+        related = re.search(r'related_pin\s*:\s*"?(\w+)"?', liberty_text[group:match.start()])
+        kind = match.group(1) + ("_early" if match.group(5) else "")
+        written[(pin, kind, related.group(1) if related else "-")] = (int(match.group(2)), int(match.group(3)),
+                                                                      float(match.group(4)))
     for key in sorted(set(reported) | set(written)):
+        name = f"{key[0]} {key[1]} (related {key[2]})"
         if key not in written:
-            result.fail(f"{key[0]} {key[1]}: input-slew correction reported, none in the model")
+            result.fail(f"{name}: correction reported, none in the model")
         elif key not in reported:
-            result.fail(f"{key[0]} {key[1]}: input-slew correction in the model, none reported")
-        elif abs(written[key] - reported[key]) > 1e-5:
-            result.fail(f"{key[0]} {key[1]}: k {written[key]:.5f} in the model, {reported[key]:.5f} reported")
+            result.fail(f"{name}: correction in the model, none reported")
+        elif written[key][:2] != (reported[key]["short"], reported[key]["points"]) or \
+                abs(written[key][2] - reported[key]["largest"]) > 0.0005:
+            result.fail(f"{name}: the model notes {written[key]}, the report {reported[key]['short']} of "
+                        f"{reported[key]['points']} points and {reported[key]['largest']:.3f} ps")
     if not arcs:
         return
-
     corrected = [arc for arc in arcs if arc["corrected"]]
     kinds = {}
     for arc in corrected:
         kinds[arc["type"]] = kinds.get(arc["type"], 0) + 1
-    text = f"input-slew correction on {len(corrected)} of {len(arcs)} sampled arcs"
+    text = f"{len(corrected)} of {len(arcs)} compared arcs raised to the flat timing"
     if corrected:
-        largest = max(corrected, key=lambda arc: arc["k"])
-        text += (f" ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), largest k "
-                 f"{largest['k']:.5f} ps/ps ({largest['pin']} {largest['type']})")
-    left = max((arc for arc in arcs if not arc["corrected"]), key=lambda arc: max(arc["shortfalls"]), default=None)
+        largest = max(corrected, key=lambda arc: arc["largest"])
+        text += (f" ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), at "
+                 f"{sum(arc['short'] for arc in corrected)} of {sum(arc['points'] for arc in corrected)} of their "
+                 f"points; largest optimism before {largest['largest']:.3f} ps ({largest['pin']} {largest['type']})")
+    left = max((arc for arc in arcs if not arc["corrected"]), key=lambda arc: arc["largest"], default=None)
     if left:
-        text += f"; largest shortfall left {max(left['shortfalls']):.3f} ps ({left['pin']} {left['type']})"
+        text += f"; largest optimism left uncorrected {left['largest']:.3f} ps ({left['pin']} {left['type']})"
     result.note(text)
-    if probes:
-        worst = max(probes, key=lambda probe: probe["optimism"])
-        least = min(probes, key=lambda probe: probe["optimism"])
-        result.note(f"corrected arcs at the other slews of their tables (not checked): at most "
-                    f"{worst['optimism']:+.2f} ps optimistic ({worst['pin']} at {worst['slew']:g} ps), at most "
-                    f"{-least['optimism']:.2f} ps pessimistic ({least['pin']} at {least['slew']:g} ps)")
 
-    report.append(f"input-slew correction at {corner}, delta(s) = k s")
+    report.append(f"corrections at {corner}")
     report.append(f"  {text}")
-    report.append(f"  {'port':<26} {'arc':<18} {'k (ps/ps)':>9} {'shortfall per pair (ps)':>24}")
-    for arc in sorted(corrected, key=lambda arc: -arc["k"]):
-        shortfalls = ", ".join(f"{value:.3f}" for value in arc["shortfalls"])
-        report.append(f"  {arc['pin']:<26} {arc['type']:<18} {arc['k']:9.5f} {shortfalls:>24}")
+    report.append(f"  {'port':<26} {'arc':<18} {'related':<11} {'points':>6} {'short':>6} {'largest (ps)':>12}")
+    for arc in sorted(corrected, key=lambda arc: -arc["largest"]):
+        report.append(f"  {arc['pin']:<26} {arc['type']:<18} {arc['related']:<11} {arc['points']:6d} {arc['short']:6d} "
+                      f"{arc['largest']:12.3f}")
     report.append("")
 
 
@@ -1077,7 +1128,7 @@ def check_all(args):
             check_liberty_name(liberty_text, cell, corner, result)
             check_arcs(liberty_text, reports / f"ports_{corner}.txt",
                        reports / f"{cell}_model_{corner}.sdc", corner, result, report)
-            check_slew_correction(liberty_text, reports / f"slew_growth_{corner}.txt", corner, result, report)
+            check_corrections(liberty_text, reports / f"corrections_{corner}.txt", corner, result, report)
             del liberty_text
         else:
             result.fail(f"missing {liberty}")
@@ -1107,15 +1158,16 @@ def group_end(text, start):
     raise ValueError("unbalanced group")
 
 
-def shift_entries(text, port, timing_type, early, variable, value, amount):
-    """The model text with the table entries of one arc that a lookup at the given value of one
-    variable reads moved by an amount, in every table of the arc."""
+def shift_entries(text, port, timing_type, early, conditions, amount, kinds=None):
+    """The model text with the table entries of one arc that a lookup at the given variables reads
+    moved by an amount, in every table of the arc on those variables (or in the tables named). A
+    load is given without the pin's own capacitance."""
     library = parse_liberty(text)
     arcs, templates = model_arcs(library)
     timing, capacitance = arcs[(port, timing_type, next(key[2] for key in arcs
                                                        if key[:2] == (port, timing_type)), early)][0]
-    if variable == "total_output_net_capacitance":
-        value += capacitance
+    conditions = {variable: value + (capacitance if variable == "total_output_net_capacitance" else 0.0)
+                  for variable, value in conditions.items()}
     pin_start = text.index(f'pin("{port}")')
     pin_end = group_end(text, pin_start)
     position = pin_start
@@ -1126,36 +1178,35 @@ def shift_entries(text, port, timing_type, early, variable, value, amount):
         if re.search(rf"timing_type\s*:\s*{timing_type}\s*;", body) and bool(re.search(r"sdf_cond\s*:", body)) == early:
             break
         position = end
-    tables = {table.args[0]: table for table in timing.groups}
+    tables = {table.kind: table for table in timing.groups}
     changed = []
     last = 0
-    for match in re.finditer(r"(\w+)\((\w+)\) \{\s*values\((.*?)\);", body, re.S):
-        axes = table_axes(tables[match.group(2)], templates) if match.group(2) in tables else []
-        names = [name for name, _ in axes]
-        if variable not in names:
+    for match in re.finditer(r'(\w+)\((\w+)\) \{(?:\s*index_\d\("[^"]*"\);)*\s*values\((.*?)\);', body, re.S):
+        if match.group(1) not in tables or (kinds and match.group(1) not in kinds):
             continue
-        axis = names.index(variable)
-        hit = {index for index, weight in axis_weights(axes[axis][1], value) if weight != 0.0}
+        axes = table_axes(tables[match.group(1)], templates)
+        names = [name for name, _ in axes]
+        if any(variable not in names for variable in conditions):
+            continue
+        hits = [{index for index, weight in axis_weights(axis, conditions[name]) if weight != 0.0}
+                if name in conditions else set(range(len(axis))) for name, axis in axes]
         rows = re.findall(r'"([^"]*)"', match.group(3))
         new_rows = []
         for row_index, row in enumerate(rows):
             numbers = row.split(",")
             for column, number in enumerate(numbers):
-                if (row_index if axis == 0 and len(axes) == 2 else column) in hit:
-                    numbers[column] = f"{float(number) + amount:g}"
+                place = (row_index, column) if len(axes) == 2 else (column,)
+                if all(index in hit for index, hit in zip(place, hits)):
+                    numbers[column] = f"{float(number) + amount:.3f}"
             new_rows.append(",".join(numbers))
         replacement = iter(new_rows)
         values = re.sub(r'"[^"]*"', lambda _: f'"{next(replacement)}"', match.group(3))
         changed.append(body[last:match.start(3)] + values)
         last = match.end(3)
     if not changed:
-        raise ValueError(f"no table of the {timing_type} arc of {port} has the variable {variable}")
+        raise ValueError(f"no table of the {timing_type} arc of {port} has the variables {', '.join(conditions)}")
     body = "".join(changed) + body[last:]
     return text[:position] + body + text[end:]
-
-
-def failed_points(result):
-    return {match.group(1) for match in (re.match(r"at (.*?): ", failure) for failure in result.failures) if match}
 
 
 def self_test(args):
@@ -1282,47 +1333,67 @@ def self_test(args):
                reports / f"{cell}_model_{corner}.sdc", corner, result, [])
     expect_failure("liberty cut short", result)
 
-    # input-slew report missing or cut short, and a model without one arc's correction note
-    result = Result("liberty slew correction")
-    check_slew_correction(liberty_text, scratch / "missing.txt", corner, result, [])
-    expect_failure("input-slew report missing", result)
+    # correction report missing or cut short, and a model without one arc's correction note
+    corrections = reports / f"corrections_{corner}.txt"
+    result = Result("liberty corrections")
+    check_corrections(liberty_text, scratch / "missing.txt", corner, result, [])
+    expect_failure("correction report missing", result)
 
-    lines = (reports / f"slew_growth_{corner}.txt").read_text().splitlines()
+    lines = corrections.read_text().splitlines()
     first = next(index for index, line in enumerate(lines) if line.startswith("arc"))
     lines[first] = lines[first].rsplit("\t", 1)[0]
-    short_report = scratch / "slew_growth_short.txt"
+    short_report = scratch / "corrections_short.txt"
     short_report.write_text("\n".join(lines) + "\n")
-    result = Result("liberty slew correction")
-    check_slew_correction(liberty_text, short_report, corner, result, [])
-    expect_failure("input-slew report with its first arc line cut short", result)
+    result = Result("liberty corrections")
+    check_corrections(liberty_text, short_report, corner, result, [])
+    expect_failure("correction report with its first arc line cut short", result)
 
-    note = SLEW_NOTE.search(liberty_text)
+    note = CORRECTION_NOTE.search(liberty_text)
     if note is None:
-        controls.append(("model without one input-slew note", False))
-        print("self-test model without one input-slew note: FAILED to make the bad model: the model has no note")
+        controls.append(("model without one correction note", False))
+        print("self-test model without one correction note: FAILED to make the bad model: the model has no note")
     else:
         start = liberty_text.index("/*", note.start())
         end = liberty_text.index("*/", start) + 2
-        result = Result("liberty slew correction")
-        check_slew_correction(liberty_text[:start] + liberty_text[end:], reports / f"slew_growth_{corner}.txt",
-                              corner, result, [])
-        expect_failure("model without its first input-slew note", result)
+        result = Result("liberty corrections")
+        check_corrections(liberty_text[:start] + liberty_text[end:], corrections, corner, result, [])
+        expect_failure("model without its first correction note", result)
 
     # The arc cases count only the differences that the delivered model does not already have.
     ports_file = reports / f"ports_{corner}.txt"
     model_sdc = reports / f"{cell}_model_{corner}.sdc"
     baseline = Result("liberty arcs")
-    check_arcs(liberty_text, ports_file, model_sdc, corner, baseline, [])
+    rows = []
+    check_arcs(liberty_text, ports_file, model_sdc, corner, baseline, [], rows)
     known = set(baseline.failures)
+    known_at = set(baseline.failed_at)
     if known:
-        print(f"self-test: the delivered model already has {len(known)} arc differences over the tolerance, "
+        print(f"self-test: the delivered model already has {len(known)} arc differences over the limits, "
               "which the arc cases leave out")
 
     def arc_result(text):
         result = Result("liberty arcs")
         check_arcs(text, ports_file, model_sdc, corner, result, [])
         result.failures = [failure for failure in result.failures if failure not in known]
+        result.failed_at -= known_at
         return result
+
+    def exact_case(case, text, expected):
+        """A bad model that must fail at exactly the expected comparisons and nowhere else."""
+        result = arc_result(text)
+        exact = result.failed_at == expected and all(failure.startswith("at ") for failure in result.failures)
+        if not result.passed and not exact:
+            result.failures.insert(0, f"but not at exactly {sorted(expected)[:3]}: failed at {sorted(result.failed_at)[:3]}")
+            controls.append((case, False))
+        expect_failure(case, result)
+
+    def bad_model(case, *arguments):
+        try:
+            return shift_entries(liberty_text, *arguments)
+        except (ValueError, KeyError, StopIteration) as error:
+            controls.append((case, False))
+            print(f"self-test {case}: FAILED to make the bad model: {error}")
+            return None
 
     # Liberty model with one setup arc 10 ps larger, for rising and falling data
     port = next(fields[1] for fields in (line.rstrip("\n").split("\t") for line in open(ports_file))
@@ -1340,7 +1411,7 @@ def self_test(args):
     late = model_constraints(model_sdc.read_text())["late"]
     match = re.search(r'pin\("(\w+)"\) \{\n(?:(?!\s*pin\().*\n)*?\s*timing_type : rising_edge;\n'
                       r'(?!\s*sdf_cond)((?:(?!\s*timing\(\)).*\n)*?)\s*\}\n\s*(?:timing\(\)|\})', liberty_text)
-    group = re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{\n)(.*?)(\})", lambda table: table.group(1) + re.sub(
+    group = re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{[^{}]*?values\()(.*?)(\);)", lambda table: table.group(1) + re.sub(
         r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) / late:.3f}", table.group(2)) + table.group(3),
         match.group(2), flags=re.S)
     underated = liberty_text[:match.start(2)] + group + liberty_text[match.end(2):]
@@ -1348,47 +1419,59 @@ def self_test(args):
     expect_failure(f"liberty with the clock-to-output arc of {match.group(1)} without derate", result)
     del changed, underated
 
-    # flat timing at one point only, and without point lines as the single-point comparison wrote it
+    # flat timing at one point only, and without point lines
     lines = open(ports_file).read().split("\n")
-    second_point = next(index for index, line in enumerate(lines) if line.startswith("point") and index > 2)
+    second_point = next(index for index, line in enumerate(lines) if line.startswith("point") and index > 5)
     one_point = scratch / "ports_one_point.txt"
     one_point.write_text("\n".join(lines[:second_point]) + "\n")
     result = Result("liberty arcs")
     check_arcs(liberty_text, one_point, model_sdc, corner, result, [])
     expect_failure("flat timing at the first point only", result)
     no_points = scratch / "ports_no_points.txt"
-    no_points.write_text("\n".join(line for line in lines[:second_point] if not line.startswith("point")) + "\n")
+    no_points.write_text("\n".join(line for line in lines if not line.startswith("point")) + "\n")
     result = Result("liberty arcs")
     check_arcs(liberty_text, no_points, model_sdc, corner, result, [])
     expect_failure("flat timing without point lines", result)
 
-    # Liberty model off only where the comparison reads it at the second data slew or the second load.
-    # Each case must fail at exactly the points that use that value, which a comparison at zero slew
-    # and one load would miss.
-    points = [point for point, _ in read_points(ports_file, Result("points"))]
-    records = [fields for fields in (line.rstrip("\n").split("\t") for line in open(ports_file)) if fields[0] == "arc"]
-    output = next(fields[1] for fields in records if fields[2:4] == ["output", "max"])
+    # One entry of a setup table 0.2 ps optimistic, at a clock and a data slew between 0 and 40 ps,
+    # where the model meets the flat timing most closely. It must fail there and nowhere else.
+    setup_rows = [row for row in rows if row["kind"] == "setup" and
+                  0 < row["variables"]["clock_slew"] < 40 and 0 < row["variables"]["data_slew"] < 40]
+    row = max(setup_rows, key=lambda row: row["optimism"])
+    amount = row["optimism"] - 0.2
+    case = (f"liberty with the setup arc of {row['name']} {-amount:.3f} ps smaller at {row['label']}, "
+            f"0.2 ps optimistic")
+    changed = bad_model(case, row["name"], "setup_rising", False,
+                        {"related_pin_transition": row["variables"]["clock_slew"],
+                         "constrained_pin_transition": row["variables"]["data_slew"]}, amount)
+    if changed is not None:
+        exact_case(case, changed, {(row["label"], row["name"])})
+
+    # one entry of a pulse width table 0.2 ps below the flat timing with its reconvergence credit
+    row = max((row for row in rows if row["kind"] == "pulse width"), key=lambda row: row["optimism"])
+    clock, polarity = row["name"].split()
+    amount = row["optimism"] - 0.2
+    case = f"liberty with the {polarity} pulse width of {clock} {-amount:.3f} ps smaller at {row['label']}"
+    changed = bad_model(case, clock, "min_pulse_width", False,
+                        {"related_pin_transition": row["variables"]["clock_slew"]}, amount,
+                        ("rise_constraint" if polarity == "high" else "fall_constraint",))
+    if changed is not None:
+        exact_case(case, changed, {(row["label"], row["name"])})
+
+    # Liberty models 10 ps larger only where the comparison reads the largest data slew of a setup
+    # arc or the largest load of a clock-to-output arc. Each must fail at exactly those comparisons.
+    output = next(row["name"] for row in rows if row["kind"] == "clock-to-output max")
     for name, variable, port, timing_type, kind in (
             ("data_slew", "constrained_pin_transition", port, "setup_rising", "setup"),
             ("load", "total_output_net_capacitance", output, "rising_edge", "clock-to-output max")):
-        second = max(point[name] for point in points)
+        selected = [row for row in rows if row["kind"] == kind and row["name"] == port]
+        largest = max(row["variables"][name] for row in selected)
         unit = "fF" if name == "load" else "ps"
-        case = f"liberty with the {kind} arc of {port} 10 ps larger at {name.replace('_', ' ')} {second:g} {unit}"
-        try:
-            changed = shift_entries(liberty_text, port, timing_type, False, variable, second, 10.0)
-        except (ValueError, KeyError, StopIteration) as error:
-            controls.append((case, False))
-            print(f"self-test {case}: FAILED to make the bad model: {error}")
-            continue
-        result = arc_result(changed)
-        expected = {point_label(point) for point in points if point[name] == second}
-        found = failed_points(result)
-        exact = found == expected and all(failure.startswith("at ") for failure in result.failures)
-        if not result.passed and not exact:
-            result.failures.insert(0, f"but not at exactly the points with {name.replace('_', ' ')} {second:g}: "
-                                      f"failed at {sorted(found)}")
-            controls.append((case, False))
-        expect_failure(case, result)
+        case = f"liberty with the {kind} arc of {port} 10 ps larger at {name.replace('_', ' ')} {largest:g} {unit}"
+        changed = bad_model(case, port, timing_type, False, {variable: largest}, 10.0)
+        if changed is not None:
+            exact_case(case, changed, {(row["label"], row["name"]) for row in selected
+                                       if row["variables"][name] == largest})
         del changed
 
     # parasitics without one net that has loads
