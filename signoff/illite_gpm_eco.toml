@@ -1,4 +1,5 @@
-# the release layout: the routed layout with the scan enable hold repair of the shift mode
+# the release layout: the routed layout with the scan enable hold repair of the shift mode and the
+# threshold swaps that recover setup
 include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml"]
 name = "illite_gpm"
 design = "design.json"
@@ -12,10 +13,10 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the repair adds buffers on the scan enable tree and moves no cell of the routed layout"
+reason = "the repair adds buffers on the scan enable tree and swaps RVT cells on late paths for their LVT twins, and moves no cell of the routed layout"
 
 # the repair's own bounds: at most one buffer a stage for each late group of scan enable pins, in six
-# stages, nothing else touched
+# stages, and threshold swaps on the few paths that detailed routing left late (19 on layout run 37)
 [[goal]]
 figure = "cells_added"
 max = 6
@@ -26,7 +27,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 40
 
 [[goal]]
 figure = "cells_moved"

@@ -11,10 +11,10 @@ gds = "build/l8/eco/final.gds"
 [frozen]
 start = "build/l8/pnr/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the repair adds buffers on the scan enable tree and moves no cell of the routed layout"
+reason = "the repair adds buffers on the scan enable tree and swaps RVT cells on late paths for their LVT twins, and moves no cell of the routed layout"
 
 # the repair's own bounds: at most one buffer a stage for each late group of scan enable pins, in six
-# stages, nothing else touched
+# stages, and threshold swaps on the few paths that detailed routing left late (19 on layout run 37)
 [[goal]]
 figure = "cells_added"
 max = 6
@@ -25,7 +25,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 40
 
 [[goal]]
 figure = "cells_moved"
