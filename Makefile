@@ -133,6 +133,74 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb scripts/gds_merge.py
 $(ECO_DIR)/final.png: $(ECO_DIR)/final.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --width 800 $(ECO_DIR)/final.def $@
 
+# metal-only change of the release layout
+# ECO names a folder of eco/ that holds the change's patches of rtl/ and tb/, and for new logic a recipe
+# of it in registers' pins and ports. The sources are patched and synthesized in a copy, a copy of the
+# release layout is edited, and everything goes to a folder of its own.
+ECO ?=
+ECO_METAL_DIR ?= $(BUILD)/eco_metal/$(ECO)
+ECO_METAL_SRC = $(ECO_METAL_DIR)/src
+ECO_METAL_NETLIST = $(ECO_METAL_DIR)/synth/illite_gpm.v
+ECO_METAL_PATCHES = $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch)
+ECO_METAL_RECIPE = $(wildcard eco/$(ECO)/recipe.txt)
+ECO_METAL_ENV = ECO_METAL_DIR=$(ECO_METAL_DIR) ECO_RELEASE_DEF=$(ECO_DIR)/final.def
+ECO_METAL_CORNERS := SS FF
+
+.PHONY: eco-metal
+eco-metal: $(ECO_METAL_DIR)/final.gds $(ECO_METAL_DIR)/final.png $(ECO_METAL_DIR)/reports/timing.txt
+
+$(ECO_METAL_DIR)/design.json: $(DESIGN_JSON) $(ECO_METAL_PATCHES) $(wildcard rtl/*.sv tb/*.sv) scripts/eco_design.py
+	@test -n "$(ECO)" -a -d "eco/$(ECO)" || { echo "eco-metal: ECO must name a folder of eco/"; exit 1; }
+	@test "$(abspath $(ECO_METAL_DIR))" != "$(abspath $(ECO_DIR))" || { echo "eco-metal: ECO_METAL_DIR is the release folder"; exit 1; }
+	rm -rf $(ECO_METAL_SRC)
+	mkdir -p $(ECO_METAL_SRC)
+	cp -r rtl tb $(ECO_METAL_SRC)/
+	for patch in $(ECO_METAL_PATCHES); do patch -p1 -d $(ECO_METAL_SRC) --batch --forward < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design $(DESIGN_JSON) --copy $(ECO_METAL_SRC) --out $@
+
+$(ECO_METAL_NETLIST): $(ECO_METAL_DIR)/design.json $(SYNTH_SCRIPT) $(FUNC_SDC)
+	@mkdir -p $(@D)
+	$(SYNTH) $(SYNTH_SCRIPT) $(@D) $(LIB_DIR) $(FUNC_SDC) $(SYNTH_DEFINES) $(SYNTH_THREADS) \
+	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$<'))['files']))") \
+	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -h '^cells\|^registers\|^area' $(@D)/results.txt
+
+# edits: revision ties that the new netlist reads on the other side, and the recipe on the nearest spares
+$(ECO_METAL_DIR)/edits.txt: $(ECO_DIR)/final.def $(ECO_METAL_NETLIST) $(ECO_METAL_RECIPE) scripts/eco_map.py
+	$(PYTHON) scripts/eco_map.py --def $(ECO_DIR)/final.def --synth $(ECO_METAL_NETLIST) \
+	  $(addprefix --recipe ,$(ECO_METAL_RECIPE)) --change $(ECO) --lib-dir $(LIB_DIR) --out $(@D)
+
+# the touched nets are routed in a scratch session that holds every other net, then spliced in
+$(ECO_METAL_DIR)/final.def: $(ECO_METAL_DIR)/edits.txt $(FLOW_COMMON) flow/eco_metal.tcl flow/eco_metal_route.tcl \
+  scripts/eco_splice.py
+	@mkdir -p $(@D)/reports
+	$(ECO_METAL_ENV) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(@D)/eco_metal.log > /dev/null
+	@grep -h '^eco_metal:' $(@D)/eco_metal.log
+	$(ECO_METAL_ENV) $(PNR) flow/eco_metal_route.tcl 2>&1 | tee $(@D)/eco_metal_route.log > /dev/null
+	@grep -h '^eco_metal_route:' $(@D)/eco_metal_route.log
+	$(PYTHON) scripts/eco_splice.py $(@D)/patched.def $(@D)/scratch.def $(@D)/touched_nets.txt $@
+	cp $(ECO_DIR)/scan_chains.txt $(@D)/scan_chains.txt
+
+$(ECO_METAL_DIR)/final.gds: $(ECO_METAL_DIR)/final.def scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py $< $@
+
+$(ECO_METAL_DIR)/final.png: $(ECO_METAL_DIR)/final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --width 800 $< $@
+
+# slack before and after at each corner: the release with its own parasitics, the change extracted
+$(ECO_METAL_DIR)/reports/timing.txt: $(ECO_METAL_DIR)/final.def flow/eco_metal_timing.tcl
+	@mkdir -p $(@D)
+	for corner in $(ECO_METAL_CORNERS); do \
+	  $(ECO_METAL_ENV) ECO_TIMING_CORNER=$$corner ECO_TIMING_LABEL=before ECO_TIMING_DEF=$(ECO_DIR)/final.def \
+	    ECO_TIMING_SPEF=$(ECO_DIR)/final.spef $(PNR) flow/eco_metal_timing.tcl > $(@D)/timing_before_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/timing_before_$$corner.log; exit 1; }; \
+	  $(ECO_METAL_ENV) ECO_TIMING_CORNER=$$corner ECO_TIMING_LABEL=after \
+	    $(PNR) flow/eco_metal_timing.tcl > $(@D)/timing_after_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/timing_after_$$corner.log; exit 1; }; \
+	done
+	grep -h '^eco_metal_timing:' $(foreach corner,$(ECO_METAL_CORNERS),$(@D)/timing_before_$(corner).log \
+	  $(@D)/timing_after_$(corner).log) | tee $@
+
 # scripted repair round on the routed layout, rewriting the final files
 # ECO_SPEF_DIR names the folder of CORNER.spef files that a sign-off run extracted from this same layout.
 # Without it the round extracts its own.
