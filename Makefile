@@ -57,7 +57,7 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/1_pdn.odb
 
 $(STAMPS)/floorplan.sha: $(NETLIST) $(FUNC_SDC) $(LIB_DIR)/library.json $(LIB_DIR)/approved.txt \
-  $(FLOW_COMMON) flow/floorplan.tcl scripts/scan_insert.tcl
+  $(FLOW_COMMON) flow/floorplan.tcl $(wildcard flow/pins_$(PRODUCT).tcl) scripts/scan_insert.tcl
 $(STAMPS)/pdn.sha: $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/pdn.tcl
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha

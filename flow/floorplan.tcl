@@ -248,20 +248,25 @@ foreach span $channels {
   }
 }
 
-# pins by port name
-set die_width [expr {$core_x1 + $margin}]
-set_io_pin_constraint -pin_names [ports_matching $pins(west)] -region left:*
-set_io_pin_constraint -pin_names [ports_matching $pins(east)] -region right:*
-set_io_pin_constraint -pin_names [ports_matching $pins(south)] -region bottom:*
-set clock_x [expr {$die_width / 2}]
-set north_ports [ports_matching $pins(north)]
-set offset [expr {-0.5 * ([llength $north_ports] - 1) * $pins(clock_spacing)}]
-foreach port $north_ports {
-  place_pin -pin_name $port -layer $pins(clock_layer) \
-    -location [list [expr {$clock_x + $offset}] [expr {$core_y1 + $margin}]] -force_to_die_boundary
-  set offset [expr {$offset + $pins(clock_spacing)}]
+# pins of the released layout, when the product has them, so that a new netlist keeps every pin
+if {[info exists pins(placed)]} {
+  source $pins(placed)
+} else {
+  # pins by port name
+  set die_width [expr {$core_x1 + $margin}]
+  set_io_pin_constraint -pin_names [ports_matching $pins(west)] -region left:*
+  set_io_pin_constraint -pin_names [ports_matching $pins(east)] -region right:*
+  set_io_pin_constraint -pin_names [ports_matching $pins(south)] -region bottom:*
+  set clock_x [expr {$die_width / 2}]
+  set north_ports [ports_matching $pins(north)]
+  set offset [expr {-0.5 * ([llength $north_ports] - 1) * $pins(clock_spacing)}]
+  foreach port $north_ports {
+    place_pin -pin_name $port -layer $pins(clock_layer) \
+      -location [list [expr {$clock_x + $offset}] [expr {$core_y1 + $margin}]] -force_to_die_boundary
+    set offset [expr {$offset + $pins(clock_spacing)}]
+  }
+  place_pins -hor_layers $pins(hor_layers) -ver_layers $pins(ver_layers)
 }
-place_pins -hor_layers $pins(hor_layers) -ver_layers $pins(ver_layers)
 
 # scan flops in place of the plain ones
 source scripts/scan_insert.tcl

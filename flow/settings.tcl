@@ -74,6 +74,10 @@ set pins(ver_layers) {M5 M7}
 set pins(clock_layer) M7
 set pins(clock_spacing) 4.32
 
+# Pins are frozen with the outline: the placement of release 1.1, written out by scripts/pin_plan.py,
+# because the pin placer follows the netlist and moved pins of every edge for the revision field's netlist.
+set pins(placed) flow/pins_16.tcl
+
 # taps
 set taps(master) TAPCELL_ASAP7_75t_R
 set taps(distance) 25

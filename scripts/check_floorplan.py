@@ -304,7 +304,9 @@ def main():
         fabric = int(settings["scan.fabric_chain"])
         judge(sorted(chains) == list(range(count)), f"{len(chains)} scan chains, {count} expected")
         component_masters = {component["name"]: component["master"] for component in placed["components"]}
-        scan_flops = {name for name, master in component_masters.items() if master.startswith("SDF")}
+        # spare flops stay off the chains, and make check-spares holds them to that
+        scan_flops = {name for name, master in component_masters.items()
+                      if master.startswith("SDF") and not name.startswith("spare_")}
         on_chains = [flop for chain in chains.values() for flop, _ in chain["flops"]]
         judge(len(on_chains) == len(set(on_chains)) and set(on_chains) == scan_flops,
               f"{len(on_chains)} chain positions cover the {len(scan_flops)} scan flops exactly once")

@@ -155,12 +155,15 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   }
   $out_port connect $previous
 
-  set first_x [lindex $flops 0 1]
-  set last_x [lindex $flops end 1]
-  place_pin -pin_name [$in_port getName] -layer [lindex $pins(ver_layers) 0] \
-    -location [list $first_x [expr {double([$die yMin]) / $dbu}]] -force_to_die_boundary
-  place_pin -pin_name [$out_port getName] -layer [lindex $pins(ver_layers) 0] \
-    -location [list $last_x [expr {double([$die yMin]) / $dbu}]] -force_to_die_boundary
+  # scan pins follow their chain's ends, unless the product's pins are frozen
+  if {![info exists pins(placed)]} {
+    set first_x [lindex $flops 0 1]
+    set last_x [lindex $flops end 1]
+    place_pin -pin_name [$in_port getName] -layer [lindex $pins(ver_layers) 0] \
+      -location [list $first_x [expr {double([$die yMin]) / $dbu}]] -force_to_die_boundary
+    place_pin -pin_name [$out_port getName] -layer [lindex $pins(ver_layers) 0] \
+      -location [list $last_x [expr {double([$die yMin]) / $dbu}]] -force_to_die_boundary
+  }
 }
 close $list_file
 
