@@ -4,6 +4,7 @@
 # value (0 or 1), or TARGET is a clock gate instance of the lane and CHANGE a fault of mutate_gate.py.
 # Writes OUT_DIR/result.txt with one verdict per check: proved, disproved, undecided or skipped. With
 # STEADY and FLUSH (each proved, disproved, any or skip) it exits 1 unless the verdicts are those.
+# FORMAL_LANES gives the product's lane count (16 or 8, 16 by default as in the RTL).
 set -euo pipefail
 
 mkdir -p "$1"
@@ -16,7 +17,14 @@ expect_flush=${6:-any}
 root=$(cd "$(dirname "$0")/.." && pwd)
 formal=$root/formal
 limit=${FORMAL_SECONDS:-2400}
+lanes=${FORMAL_LANES:-16}
 unit="gpm_clock_gate.sv gpm_sram_weight.sv gpm_blend.sv gpm_cost_tree.sv gpm_broadcast.sv gpm_lane_field.sv"
+
+case $lanes in
+  8 | 16) ;;
+  *) echo "check_lane_mutant: FORMAL_LANES is 8 or 16, not '$lanes'" >&2; exit 1 ;;
+esac
+weight_rams=$((16 / lanes))
 
 rm -rf "${out:?}"/*
 cd "$out"
@@ -45,14 +53,15 @@ python3 "$formal/mutate_lane.py" --rtl "$root/rtl" --out rtl_kept_mutant --lane 
 # each unit flattened, with its clock gates as enables and its weight memories cut out to ports
 read_unit() {
   local name=$1
-  local lanes=$2
+  local kept=$2
   shift 2
   yosys -q -l "read_$name.log" -p "read_verilog -lib $formal/icg_box.v $formal/memory_box.v; \
-    read_slang --top gpm_lane_field -G LANES=16 --ignore-assertions $*; hierarchy -top gpm_lane_field; \
+    read_slang --top gpm_lane_field -G LANES=$lanes --ignore-assertions $*; hierarchy -top gpm_lane_field; \
     proc; opt_expr -mux_undef; flatten; opt_clean; rename gpm_lane_field field_$name; write_json ${name}_gated.json"
-  python3 "$formal/gates_to_enables.py" "${name}_gated.json" "${name}_enabled.json" --expect-gates $((2 * lanes)) \
+  python3 "$formal/gates_to_enables.py" "${name}_gated.json" "${name}_enabled.json" --expect-gates $((2 * kept)) \
     >> gates.log
-  python3 "$formal/memories_to_ports.py" "${name}_enabled.json" "$name.json" --expect-memories "$lanes" >> memories.log
+  python3 "$formal/memories_to_ports.py" "${name}_enabled.json" "$name.json" \
+    --expect-memories $((kept * weight_rams)) >> memories.log
 }
 
 sources() {
@@ -66,8 +75,8 @@ sources() {
   fi
 }
 
-read_unit full_original 16 $(sources "$root/rtl" $unit gpm_lane.sv)
-read_unit full_mutant 16 $(sources rtl_mutant $unit gpm_lane_fault.sv)
+read_unit full_original "$lanes" $(sources "$root/rtl" $unit gpm_lane.sv)
+read_unit full_mutant "$lanes" $(sources rtl_mutant $unit gpm_lane_fault.sv)
 read_unit original 2 $(sources rtl_kept $unit gpm_lane_fault.sv)
 read_unit mutant 2 $(sources rtl_kept_mutant $unit gpm_lane_fault.sv)
 
@@ -75,8 +84,15 @@ to_aiger="proc; flatten; techmap; dffunmap; aigmap; opt_clean"
 
 # The steady check powers both units up alike except their accumulators (two lanes, 68 flip-flops in
 # all), which keep their power-up value through a reset and so start free and independent.
+# pdr depends on the order of the latches in the AIG, so each product keeps the order it was proved in.
+# Only the eight-lane wrapper is derived with chparam. Derived at 16 lanes, or read at eight with the
+# count as a define, the order changed and pdr gave no answer in 20 minutes.
+steady_parameters=
+if [ "$lanes" != 16 ]; then
+  steady_parameters="-chparam LANES $lanes"
+fi
 yosys -q -l steady.log -p "read_json original.json; read_json mutant.json; \
-  read_verilog -sv $formal/lane_steady.sv; hierarchy -top lane_steady; $to_aiger; \
+  read_verilog -sv $formal/lane_steady.sv; hierarchy -top lane_steady $steady_parameters; $to_aiger; \
   select -set free w:*accumulator* %x*:+\$_DFF_P_[Q]; select -assert-count 68 @free t:\$_DFF_P_ %i; \
   setundef -init -zero @free %n; write_aiger -zinit steady.aig" 2> /dev/null
 
@@ -88,6 +104,12 @@ yosys -q -l flush.log -p "read_json full_original.json; read_json full_mutant.js
   miter -equiv -flatten -make_outputs field_full_mutant field_full_mutant mutant_miter; \
   read_verilog -sv $formal/lane_flush.sv; hierarchy -top lane_flush; $to_aiger; \
   write_aiger -zinit flush.aig" 2> /dev/null
+
+# A wrapper port that does not match its unit is only a warning in yosys, so it stops the run here.
+if grep "Resizing cell port" steady.log flush.log; then
+  echo "check_lane_mutant: a wrapper port does not match the units" >&2
+  exit 1
+fi
 
 # Unbounded: signal correspondence, then property directed reachability. Induction alone did not
 # close (dprove with induction depths up to 16), because the pipeline data of the two units agree only

@@ -1,7 +1,8 @@
 module lane_steady #(
+  parameter int LANES = 16,
   parameter int RESET_CYCLES = 8,
   parameter int FIRST_DELAY = 7,
-  parameter int MEMORIES = 2
+  parameter int MEMORIES = 2 * (16 / LANES)
 ) (
   input  logic                    clk,
   input  logic                    issue_cmd_valid,
@@ -65,7 +66,7 @@ module lane_steady #(
   logic [63:0]            original_rdata, mutant_rdata;
   logic                   original_valid, mutant_valid;
   logic [2:0]             original_index, mutant_index;
-  logic [271:0]           original_cost, mutant_cost;
+  logic [17*LANES-1:0]    original_cost, mutant_cost;
   logic [MEMORIES-1:0]    original_ce, mutant_ce;
   logic [MEMORIES-1:0]    original_we, mutant_we;
   logic [8*MEMORIES-1:0]  original_addr, mutant_addr;

@@ -208,9 +208,13 @@ drop-ss:
 
 # Surviving mutant 97 (lane 3's last_e4 stuck at 0) is proved to change no output of the lane field.
 # The other runs put visible faults on the same flags and gate and pass only when a check catches them.
-FORMAL_LANE_DIR ?= build/formal_lane
+# The lane count comes from the product's design description, and without a define it is the RTL's 16.
+FORMAL_LANE_DIR ?= $(BUILD)/formal_lane
+FORMAL_LANE_COUNT := $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')).get('defines') or {}; \
+  print(d.get('GPM_LANES', 16))")
 FORMAL_LANE_INPUTS := $(addprefix rtl/,gpm_clock_gate.sv gpm_sram_weight.sv gpm_blend.sv gpm_cost_tree.sv \
-  gpm_lane.sv gpm_broadcast.sv gpm_lane_field.sv) $(wildcard formal/*.py formal/*.sh formal/*.sv formal/*.v)
+  gpm_lane.sv gpm_broadcast.sv gpm_lane_field.sv) $(DESIGN_JSON) \
+  $(wildcard formal/*.py formal/*.sh formal/*.sv formal/*.v)
 
 # lane, register or clock gate, stuck value or gate fault, then the steady and flush verdicts that must come out
 FORMAL_LANE_RUN_mutant97 := 3 last_e4 0 proved proved
@@ -225,5 +229,6 @@ prove-lane-mutant: $(foreach run,$(FORMAL_LANE_RUNS),$(FORMAL_LANE_DIR)/$(run)/r
 
 $(FORMAL_LANE_DIR)/%/result.txt: $(FORMAL_LANE_INPUTS)
 	@mkdir -p $(FORMAL_LANE_DIR)
-	formal/check_lane_mutant.sh $(FORMAL_LANE_DIR)/$* $(FORMAL_LANE_RUN_$*) > $(FORMAL_LANE_DIR)/$*.log 2>&1 \
+	FORMAL_LANES=$(FORMAL_LANE_COUNT) formal/check_lane_mutant.sh $(FORMAL_LANE_DIR)/$* $(FORMAL_LANE_RUN_$*) \
+	  > $(FORMAL_LANE_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(FORMAL_LANE_DIR)/$*.log; exit 1; }
