@@ -36,6 +36,8 @@ step flow make finish eco-shift
 step flow-gate python3 scripts/flow_gate.py
 step early signoff run signoff/illite_gpm.toml --early build/pnr/2_place.def -j 4 --out build/signoff/early
 step floorplan make check-floorplan
+step spares make check-spares
+step spares-self-test make check-spares-self-test
 step equivalence-layout make equiv-layout
 
 # the eight-lane derivative: all bench runs at eight lanes, and its flow through placement
@@ -44,6 +46,7 @@ step synthesis-l8 make synth PRODUCT=l8
 step placement-l8 make place PRODUCT=l8
 step early-l8 signoff run signoff/illite_gpm_l8.toml --early build/l8/pnr/2_place.def -j 4 --out build/signoff/early_l8
 step floorplan-l8 make check-floorplan PRODUCT=l8
+step spares-l8 make check-spares PRODUCT=l8
 
 bench_finished() {
   wait "$bench_pid"

@@ -18,10 +18,10 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "the change is wired on spare cells in metal, so no cell, pin or port of the release layout may change"
 
 # six new nets, the three existing nets that the gates read or feed, a clock leaf, and the tie nets of
-# the three clusters used
+# the two clusters used on the release layout
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 12
 
 [[goal]]
 figure = "cells_added"
