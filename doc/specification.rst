@@ -1108,6 +1108,48 @@ feeds and sets the cells and their nets ``dont_touch``. A metal revision moves
 the bit's net from one cell of the pair to the other, so each changed bit costs
 one rerouted net and no cell.
 
+Metal-only changes
+------------------
+
+A fix after tapeout is made as a metal-only change of a release layout. The
+frozen design's RTL, scripts and database stay as they are. The change is a
+folder of ``eco/`` that holds a patch of the RTL, a patch of the testbench that
+checks the new behaviour, for new logic a short recipe of it in terms of the
+existing registers' pins and the ports, and a sign-off configuration for each
+product it is built for. ``make eco-metal ECO=NAME`` (with ``PRODUCT=l8`` for the
+derivative) patches a copy of the sources, synthesizes the copy and edits a
+copy of the release layout into ``build/eco_metal/NAME``. The release layout is
+only read. ``eco/README.rst`` describes the steps and the recipe format.
+
+The rules are these:
+
+* Every cell keeps its master and its place, so only metal and via masks
+  change. Logic is built from free spares, and a gate that loses its last load
+  is disconnected and stays placed.
+* A revision change moves each changed bit's net within its tie pair and
+  touches nothing else.
+* Each gate of a recipe takes the nearest free spare of its kind to the logic
+  that it joins. AND, OR and XNOR are composed from NAND2, NOR2, XOR2 and INV.
+* A used spare flop is clocked from a leaf net of its domain that the clock
+  port reaches through buffers alone, never from a gated branch. It takes its
+  domain's synchronous reset through spare gates. A ``fabric_clk`` register
+  must use a flop of the east strip.
+* Only the touched nets are routed. The router otherwise moves neighbouring
+  wires and clock trunks, so it runs in a scratch session in which every other
+  net is held as special wiring, and the touched nets' new wiring is spliced
+  into the patched layout.
+* The change's sign-off configuration includes the product's locked limits and
+  has a ``[frozen]`` table that starts at the release layout and keeps its
+  base layers, ports, pins, pin order and outline. Its own goals allow no added,
+  removed, moved or resized cell and no more rerouted nets than the change
+  needs. Equivalence is proved against the netlist of the patched RTL, and the
+  patched bench runs in the function group.
+
+Two changes qualify the stage. ``revision_1`` sets REVISION to 1 and reroutes
+one net. ``enable_clear`` clears CTRL.ENABLE at the rise of STATUS.CORE_RESET
+and takes three NAND2, two INV and a ``fabric_clk`` spare flop. Their records
+are in ``runs/``.
+
 Clocking
 --------
 
