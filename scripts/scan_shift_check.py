@@ -154,7 +154,10 @@ def main():
             if key in listed:
                 fail(f"chain {index}: {name} is listed twice")
             listed.add(key)
-    unlisted = sorted(name for name, (cell, _) in instances.items() if cell.startswith("SDF") and name not in listed)
+    # spare flops stay off the chains, and make check-spares holds them to that
+    unlisted = sorted(name for name, (cell, _) in instances.items()
+                      if cell.startswith("SDF") and name not in listed and not name.startswith("spare_"))
+    spare_flops = sum(1 for name, (cell, _) in instances.items() if cell.startswith("SDF") and name.startswith("spare_"))
     plain_flops = sum(cell.startswith("DFF") for cell, _ in instances.values())
 
     netlist = Path(args.netlist)
@@ -237,6 +240,7 @@ def main():
     print(f"FIGURE scan_chains {len(chains)}")
     print(f"FIGURE scan_flops {len(listed)}")
     print(f"FIGURE scan_flops_off_chains {len(unlisted)}")
+    print(f"FIGURE spare_flops {spare_flops}")
     print(f"FIGURE non_scan_flops {plain_flops}")
     for name in unlisted[:10]:
         print(f"scan flop on no chain: {name}")
