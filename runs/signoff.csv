@@ -2,32 +2,32 @@ name,figure,value
 illite_gpm,bench_cycles_per_cu32,32
 illite_gpm,bench_cycles_per_cu8,8
 illite_gpm,bench_lanes,16
-illite_gpm,cell_area_um2,15545
+illite_gpm,cell_area_um2,15612.7
 illite_gpm,core_area_um2,67649.3
 illite_gpm,die_area_um2,70043.7
 illite_gpm,excepted_endpoints,38036
 illite_gpm,exceptions,13
-illite_gpm,hold_slack_ns,0.008259
+illite_gpm,hold_slack_ns,0.007504
 illite_gpm,max_delays_ns,10.709
 illite_gpm,period_ns,0.709
-illite_gpm,power_mw,196.42
-illite_gpm,setup_slack_ns,0.021219
-illite_gpm,synth_cells,84152
+illite_gpm,power_mw,195.732
+illite_gpm,setup_slack_ns,0.021178
+illite_gpm,synth_cells,85666
 illite_gpm,timed_endpoints,98950
-illite_gpm,wire_length_um,1.09625e+06
+illite_gpm,wire_length_um,1.0427e+06
 illite_gpm_l8,bench_cycles_per_cu32,64
 illite_gpm_l8,bench_cycles_per_cu8,16
 illite_gpm_l8,bench_lanes,8
-illite_gpm_l8,cell_area_um2,11830.3
+illite_gpm_l8,cell_area_um2,11963.2
 illite_gpm_l8,core_area_um2,62283.9
 illite_gpm_l8,die_area_um2,64586.8
 illite_gpm_l8,excepted_endpoints,30120
 illite_gpm_l8,exceptions,13
-illite_gpm_l8,hold_slack_ns,0.007097
+illite_gpm_l8,hold_slack_ns,0.007776
 illite_gpm_l8,max_delays_ns,10.709
 illite_gpm_l8,period_ns,0.709
-illite_gpm_l8,power_mw,194.112
-illite_gpm_l8,setup_slack_ns,0.02883
-illite_gpm_l8,synth_cells,64416
+illite_gpm_l8,power_mw,194.006
+illite_gpm_l8,setup_slack_ns,0.022232
+illite_gpm_l8,synth_cells,64256
 illite_gpm_l8,timed_endpoints,79190
-illite_gpm_l8,wire_length_um,780425
+illite_gpm_l8,wire_length_um,763673
