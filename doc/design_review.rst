@@ -4,7 +4,8 @@ Design review
 Findings R1 to R12 and S1 to S6 are failing cases that were worked against the
 architecture of Illite-GPM before design work. Findings D1 to D7 are failing
 cases of the eight-lane derivative ``illite_gpm_l8``, worked before it was laid
-out. Each one was fixed in the architecture or settled in the specification,
+out. Findings E1 to E5 are failing cases of the spare cells, the revision field
+and the metal-only ECO stage of release 1.2, worked before their layouts. Each one was fixed in the architecture or settled in the specification,
 and no requirement was eased. The table gives each case with its fix and the
 run or figure that covers it.
 
@@ -306,6 +307,68 @@ in ``tb/illite_gpm_tb.sv`` and says what the run does.
        layout run 26, and ``make drop-ss PRODUCT=l8`` gives 1.93% and 2.39%
        on layout run 30 with the activity of record 31, against 3%. At TT
        the estimate lies within 0.3 mV of records 27 and 31. Pass.
+   * - E1
+     - Spare flops clocked only from leaves of the core tree: a fix in the
+       AHB-Lite slave that needs one more ``fabric_clk`` register would make an
+       unlisted crossing, and a leaf behind a lane clock gate fails
+       equivalence, since the gate is proved as an enable that the new register
+       lacks.
+     - serious
+     - A used spare flop is clocked from a leaf of its own domain that the
+       clock port reaches through buffers alone. Every east strip cluster holds
+       a second flop for ``fabric_clk``, the specification counts the flops by
+       region and domain, and a used flop takes its domain's synchronous reset
+       through spare gates.
+     - ``enable_clear`` takes ``spare_east_01_flop_fabric`` on leaf
+       ``clknet_leaf_7_fabric_clk`` of layout run 39, set by the fabric reset
+       through a spare NAND2. Its whole sign-off run (record 45), crossings and
+       equivalence included, is in ``runs/43_metal_changes.rst``.
+   * - E2
+     - Spare grid over the store channels, lane channels and east strip only:
+       an input register 2 um from the west edge lies about 29 um from the
+       nearest cluster against a reach of 20 um.
+     - serious
+     - Clusters lie along every region that holds standard cells, the ingress
+       strip and the middle row included.
+     - ``make check-spares`` on the final layouts: no logic cell beyond 20 um
+       of any kind (worst 17.7 um on layout run 39, 18.1 um on run 40). Its
+       self-test fails on a copy with the lane 1 clusters removed. The first
+       grid failed it on the derivative (20.5 um, ``runs/34_spare_cells.rst``).
+       Pass.
+   * - E3
+     - A revision change mapped like a logic change rebuilds the bit's slice of
+       the read multiplexer, and a plain detailed route moves neighbouring nets
+       and clock trunks, which can reopen the insertion-delay check.
+     - serious
+     - A revision change moves the bit's net within its named tie pair. Only
+       the touched nets are routed, with every other net held as special
+       wiring.
+     - ``revision_1`` reroutes one net on each product, with ``nets_rerouted``
+       at most 1 and ``clock_tree`` frozen: whole sign-off run on the 16-lane
+       block (record 43) and the logic, layout and timing groups on the
+       derivative (record 44).
+   * - E4
+     - ECO tests without the function group pass an error in the changed RTL or
+       a used spare flop without reset, and the power check runs the unpatched
+       bench's workload.
+     - serious
+     - Each change is a patch of the RTL and of the bench, which checks the
+       expected REVISION and the changed behaviour with a directed test, and
+       its sign-off runs every group.
+     - Both changes run the patched bench in their sign-off runs. The patched
+       ``enable_clear`` bench fails on the unpatched RTL (65 errors in
+       ``+test=resets``), and the ``revision_1`` bench reads INFO.REVISION 1.
+   * - E5
+     - Spares in the shared placement stage and REVISION in the shared RTL
+       change both signed-off products, and an ECO started from the 1.1 layout
+       has no spares and fails ``base_layers``.
+     - serious
+     - Release 1.2 is a new base layout of both products, signed off in full
+       with ``--record`` and ``--release``. Release 1.1 stays buildable from its
+       commit, and every ECO starts from the 1.2 layouts.
+     - Layout runs 39 and 40 with pins, outline and grid equal to release 1.1's:
+       whole sign-off runs records 41 and 42, SIGNOFF PASS, and the release
+       runs given in the README.
 
 Two budgets were found tight without a failing case. Insertion delay across the
 360 um outline was estimated at 363 to 405 ps with OCV, so the clock tree uses

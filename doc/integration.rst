@@ -13,6 +13,13 @@ skew and functional slack as record 24, with the power on the workload at 196.4 
 18,551 ``core_clk`` port registers, which spread up to 21.6 ps from the mean at SS against the
 shift mode's limit of 500 ps. The records are in ``runs/``.
 
+Release 1.2 delivers new base layouts of both products, with spare cells and the metal revision
+field INFO.REVISION (0 in both): layout run 39 for ``illite_gpm`` and layout run 40 for
+``illite_gpm_l8``. Outline, pins, supply grid and limits are those of release 1.1 (the PINS and
+SPECIALNETS sections of the DEFs are equal to release 1.1's), and the function at the ports is
+unchanged apart from INFO.REVISION. The figures of release 1.2 are given in `Release 1.2`_. The other
+sections keep the figures of the runs that they name.
+
 Release 1.1 adds the eight-lane derivative ``illite_gpm_l8``, a hard block of its own that is built
 from the same RTL with LANES = 8. Its outline, pins, clocks, port slack, power and views are given
 in `Eight-lane derivative`_, from layout run 30 and its whole sign-off run, record 31. The other
@@ -911,3 +918,24 @@ Known limits
   (39.9 ps) and the weight SRAMs of lanes 10 and 11 (44.7 and 46.9 ps). In layout run 17
   (sign-off record 19) four SRAMs led by only 2 to 21 ps. In run 23 those four and four more
   take a farther tap of the tree through a ``BUFx16f``.
+
+Release 1.2
+-----------
+
+Metal-only revisions
+~~~~~~~~~~~~~~~~~~~~
+
+Each layout holds spare cells in clusters no more than 20 um from any logic cell
+(the specification gives their kinds and counts), and INFO.REVISION is driven by
+one pair of tie cells per bit. A later fix or revision is made as a metal-only
+change of the release layout with ``make eco-metal ECO=NAME`` (``PRODUCT=l8``
+for the derivative). It keeps every cell in its place, so the integrator
+receives a new GDS whose base layers equal the release's and whose metal and
+via layers differ only on the rerouted nets, together with the netlist and the
+parasitics of the changed layout. Pins, outline and abstract stay as released.
+The change's record in ``runs/`` lists the nets rerouted, the spares used and
+the slack before and after, and INFO.REVISION reads the revision that the
+change sets, so software can tell the revisions apart. The timing models of a
+changed layout are not yet written by the stage, and the top must time the
+change with the delivered netlist and parasitics until they are.
+

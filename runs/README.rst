@@ -39,6 +39,14 @@ The runs used four netlists, as the RTL changed between them:
      - 64,444 (64,416 standard cells and 28 SRAMs)
      - 14,800
      - 36,984
+   * - 5 (revision field)
+     - 85,694 (85,666 standard cells and 28 SRAMs)
+     - 18,743
+     - 40,118
+   * - 5 at eight lanes (L8b)
+     - 64,284 (64,256 standard cells and 28 SRAMs)
+     - 14,800
+     - 36,973
 
 .. list-table:: Runs
    :header-rows: 1
@@ -384,6 +392,96 @@ The runs used four netlists, as the RTL changed between them:
      - 0
      - 43,936
      - `29 <29_eight_lane_layout.rst>`_
+   * - 34
+     - 5
+     - routed, scan enable repair stopped at -4.1 ps (a flop on the scan_en port net)
+     - 16.8
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 
+     - `34 <34_spare_cells.rst>`_
+   * - 35
+     - 5
+     - second spare grid; setup missed on a reconstruction input path
+     - -1.2
+     - 0.0
+     - 2.3
+     - 0
+     - 0
+     - 
+     - `34 <34_spare_cells.rst>`_
+   * - 36
+     - 5
+     - repair on global routes with a 10 ps setup margin
+     - 6.7
+     - 0
+     - -1.6
+     - 0
+     - 0
+     - 
+     - `34 <34_spare_cells.rst>`_
+   * - 37
+     - 5
+     - 10 ps hold margin too, then threshold swaps on the routed layout (19 cells)
+     - 7.2
+     - 0
+     - 4.5
+     - 0
+     - 0
+     -
+     - `34 <34_spare_cells.rst>`_
+   * - 38
+     - L8b
+     - eight-lane derivative with spares
+     - 9.3
+     - 0
+     - 7.6
+     - 0
+     - 0
+     - 
+     - `34 <34_spare_cells.rst>`_
+   * - 39
+     - 5
+     - release 1.1's pins frozen; the 16-lane layout of release 1.2
+     - 16.1
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 44,003
+     - `34 <34_spare_cells.rst>`_
+   * - 40
+     - L8b
+     - release 1.1's pins frozen; the eight-lane layout of release 1.2
+     - 17.7
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 40,346
+     - `34 <34_spare_cells.rst>`_
+   * - 41
+     - 5
+     - whole sign-off run of run 39, SIGNOFF PASS
+     - 21.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 43,702
+     - `34 <34_spare_cells.rst>`_
+   * - 42
+     - L8b
+     - whole sign-off run of run 40, SIGNOFF PASS
+     - 22.2
+     - 0
+     - 7.8
+     - 
+     - 0
+     - 40,053
+     - `34 <34_spare_cells.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.

@@ -1,0 +1,118 @@
+Spare cells and the revision field, layout runs 34 to 40
+========================================================
+
+Release 1.2 lays out both products again, with spare cell clusters and the revision field's tie
+pairs. The RTL change adds INFO.REVISION and nothing else, but synthesis restructured around it:
+the 16-lane netlist (netlist 5) has 85,666 standard cells and 28 SRAMs against netlist 4's 84,152,
+and 40,118 um2 against 40,017 um2. The eight-lane netlist (netlist L8b) has 64,256 standard cells
+against 64,416. Both keep their registers (18,743 and 14,800). The floorplan now takes the frozen
+outline of release 1.1, and netlist 5 fills it to 62.2% (the computed outline would have been
+365.040 um wide, two placement steps more, and over the die goal).
+
+Runs 34 to 38 were made in one working copy, one after another, each with the scripts of the run
+before and the change named. Runs 39 and 40 are the layouts of release 1.2.
+
+Scan enable on its port net
+---------------------------
+
+Layout run 34 (16 lanes, the first spare grid of 80 clusters) routed with +16.8 ps of setup at SS
+and +6.1 ps of hold at FF, but its scan-enable repair stopped:
+
+.. code-block:: text
+
+   6_eco_shift: before 1 scan enable endpoints below 10 ps at FF, worst:
+   6_eco_shift:     -38.8 u_lane_field.g_lane[11].u_lane.beat_weights[19]$_DFF_P_/SE
+   6_eco_shift: after 1 scan enable endpoints below 10 ps at FF, worst:
+   6_eco_shift:      -4.1 u_lane_field.g_lane[11].u_lane.beat_weights[19]$_DFF_P_/SE
+
+The placement stage's ``repair_design -case_ports`` had left that flop's SE pin on the ``scan_en``
+port net itself, beside the first buffer of the tree, so the shift-mode hold path had no delay at
+all. Three stages of one ``BUFx2`` each gave 35 ps. The repair may now take six stages, and five
+buffers closed it at +19.7 ps. A ``dont_touch`` on the port net after the tree was built changed
+nothing, because the flop was already on the port net when ``repair_design`` returned.
+
+Spare reach
+-----------
+
+The first spare grid put one line of clusters on the centre line of each region and more lines
+only where the region was wider than 2 x 13.2 um. The spare check failed on the derivative's
+placement with 5 port buffers in the south-east corner of its east strip up to 20.51 um from the
+nearest BUFx2, because the cells of a cluster spread by about 2 um after legalization. The
+derivation now takes 2.5 um off the reach, chooses the number of lines that needs the fewest
+clusters, and reads mirrored macros' halos in their own frame. The 16-lane block has 82 clusters
+(1,000 cells) and the derivative 72 (888 cells), and the worst distance is 17.9 and 18.0 um.
+
+Setup and hold after detailed routing
+-------------------------------------
+
+With the second grid, run 35 ended at -1.2 ps of setup on ``recon_data[41]``, which global routing
+had put at +12.5 ps. The path carries seven hold buffers from the clock tree stage ahead of its
+input buffer, and the port's reference arrival at SS is 37 ps later than the capturing flop's.
+Run 36 gave the repair on global routes a setup margin of 10 ps: setup rose to +6.7 ps but a scan
+hop missed hold at FF by 1.6 ps (``u_lane_field.u_broadcast.b_p1[124]$_DFF_P_/SI``), with +5 ps at
+global routing. Run 37 gave the hold repair a 10 ps margin too: hold came to +4.5 ps and setup fell
+to -9.7 ps on the same reconstruction path.
+
+That path's hold slack at FF is +71 ps on the routed layout, so its hold buffers are faster than
+they need to be slow. ``flow/eco_setup.tcl`` now follows the scan-enable repair on the routed
+database. It swaps RVT cells on paths under +5 ps at SS for their LVT twins, which have the same
+footprint and pins, so no wire moves, and undoes a swap that takes the FF hold below 10 ps or below
+what it was. On run 37 it swapped 19 cells (14 hold buffers, 2 input buffers and 3 AO32 gates):
+
+.. code-block:: text
+
+   6_eco_setup: 19 cells swapped, worst setup slack at SS 7.2 ps, worst hold slack at FF 4.5 ps
+
+The first whole sign-off run of run 37 passed every check but one goal, ``cells_resized`` of
+at most 0, which counted the swaps. It read +16.9 ps of setup at SS and +4.6 ps of hold at FF.
+The release configurations now allow 40 resized cells. The eight-lane run 38 needed no swap.
+
+Pins
+----
+
+Runs 37 and 38 kept release 1.1's outline and grid (their SPECIALNETS sections equal those of
+rebuilds of runs 26 and 30), but the pin placer, which follows the netlist, had moved pins on every
+edge, and the scan stitch had moved the scan pins to the new chain ends. The pins are now written
+out of those rebuilds by ``scripts/pin_plan.py`` into ``flow/pins_16.tcl`` and
+``flow/pins_l8.tcl``, the floorplan creates them from there, and the stitch leaves frozen scan pins
+alone. The PINS sections of runs 39 and 40 equal release 1.1's. Run 39's scan-enable repair took
+eight buffers for four late pins, and the configurations' bound on added cells went from 6 to 12.
+
+.. list-table:: Layout runs of release 1.2 (flow extraction; setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - figure
+     - run 37 (16)
+     - run 39 (16)
+     - run 38 (8)
+     - run 40 (8)
+   * - pins
+     - moved
+     - release 1.1's
+     - moved
+     - release 1.1's
+   * - global route setup, hold (ps)
+     - +19.6, +10.0
+     - +16.3, +10.1
+     -
+     - +0.5, +9.5
+   * - routed setup, hold (ps)
+     - -9.7, +4.5
+     - +16.1, +7.1
+     - +9.3, +7.6
+     - +17.7, +7.9
+   * - scan-enable buffers, threshold swaps
+     - 5, 19
+     - 8, 0
+     - 1, 0
+     - 1, 0
+   * - overflow, router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - spare clusters, cells
+     - 82, 1,000
+     - 82, 1,000
+     - 72, 888
+     - 72, 888
