@@ -482,6 +482,36 @@ The runs used four netlists, as the RTL changed between them:
      - 0
      - 40,053
      - `34 <34_spare_cells.rst>`_
+   * - 43
+     - 5
+     - revision_1 on run 39: one net moved within its tie pair, whole sign-off run, SIGNOFF PASS
+     - 21.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 43,702
+     - `43 <43_metal_changes.rst>`_
+   * - 44
+     - L8b
+     - revision_1 on run 40: logic, layout and timing groups (goals short of the bench figures)
+     - 22.2
+     - 0
+     - 7.8
+     - 
+     - 0
+     - 40,053
+     - `43 <43_metal_changes.rst>`_
+   * - 45
+     - 5
+     - enable_clear on run 39: six spares, twelve nets, whole sign-off run, SIGNOFF PASS
+     - 21.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 43,702
+     - `43 <43_metal_changes.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.

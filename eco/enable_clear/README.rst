@@ -70,91 +70,5 @@ On the unpatched RTL the patched bench fails the resets run with 65 errors, all 
 Results
 -------
 
-Both products were built from release layouts whose DEF did not change during the runs. Every spare
-is the nearest free one of its kind to the cells around its gate. On the 16-lane layout the slave's
-logic lies in the lane 1 channel, so the gates come from lane 1 clusters and only the flop from the
-east strip.
-
-.. list-table::
-   :header-rows: 1
-
-   * - gate
-     - 16 lanes
-     - 8 lanes
-   * - INV of the synchronizer's stage2
-     - ``spare_lane1_12_inv_1``
-     - ``spare_middle5_00_inv_1``
-   * - NAND2 of ``previous_d``
-     - ``spare_lane1_12_nand2_1``
-     - ``spare_middle5_00_nand2_1``
-   * - SDFHx1 of ``core_reset_previous``
-     - ``spare_east_06_flop_fabric``
-     - ``spare_east_04_flop_fabric``
-   * - its clock leaf
-     - ``clknet_leaf_7_fabric_clk``
-     - ``clknet_leaf_7_fabric_clk``
-   * - NAND2 of ``rise_n``
-     - ``spare_lane1_12_nand2_0``
-     - ``spare_east_04_nand2_0``
-   * - NAND2 and INV of ENABLE's next state
-     - ``spare_lane1_05_nand2_1``, ``spare_lane1_05_inv_0``
-     - ``spare_east_04_nand2_1``, ``spare_east_04_inv_0``
-
-The nets routed again are the six new nets, the three existing nets that the gates read or feed
-(CORE_RESET, ``rst_n`` and the old next state of ENABLE), the clock leaf and the tie net of each
-cluster used. That gives 13 nets on the 16-lane layout, with three clusters, and 12 on the eight-lane
-one, with two. These counts are the goals of the two sign-off configurations.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - 16 lanes
-     - 8 lanes
-   * - bench (patched RTL and bench)
-     - 15 of 15 items
-     - 15 of 15 items
-   * - equiv
-     - 18,744 registers proved
-     - 14,801 registers proved
-   * - frozen (base layers, ports, pins, pin order, outline)
-     - 0 changes
-     - 0 changes
-   * - cells added, removed, moved, resized
-     - 0
-     - 0
-   * - routing
-     - 6 of 6 items
-     - 6 of 6 items
-
-Slack in ps, the release layout with its own parasitics against the change with a fresh extraction.
-The worst paths through the touched nets end at ENABLE's D pin or the AHB read data.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - 16 lanes, before
-     - 16 lanes, after
-     - 8 lanes, before
-     - 8 lanes, after
-   * - worst setup at SS
-     - 15.7
-     - 15.7
-     - 24.4
-     - 24.4
-   * - worst hold at FF
-     - 4.5
-     - 4.5
-     - 7.6
-     - 7.6
-   * - setup through touched nets at SS
-     - 792.9
-     - 773.3
-     - 889.7
-     - 819.3
-   * - hold through touched nets at FF
-     - 40.7
-     - 49.6
-     - 39.3
-     - 52.1
+The spares used, the nets rerouted, the frozen check and the slack and insertion delay before and
+after, on the layouts of release 1.2, are in the run record ``runs/43_metal_changes.rst``.

@@ -22,30 +22,5 @@ and the goals allow one rerouted net.
 Results
 -------
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - 16 lanes
-     - 8 lanes
-   * - net moved to ``u_tie_high/H``
-     - ``_039299_``
-     - ``_021260_``
-   * - nets routed again
-     - 1
-     - 1
-   * - bench (INFO reads revision 1)
-     - 15 of 15 items
-     - 15 of 15 items
-   * - equiv
-     - 18,743 registers proved
-     - 14,800 registers proved
-   * - frozen (with the clock tree)
-     - 0 changes
-     - 0 changes
-   * - routing
-     - 6 of 6 items
-     - 6 of 6 items
-
-The tie nets carry no timed path, so the worst slack is the release layout's on both products (setup
-15.7 ps at SS and hold 4.5 ps at FF on 16 lanes, 24.4 ps and 7.6 ps on 8 lanes).
+The spares used, the nets rerouted, the frozen check and the slack and insertion delay before and
+after, on the layouts of release 1.2, are in the run record ``runs/43_metal_changes.rst``.
