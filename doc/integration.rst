@@ -922,6 +922,51 @@ Known limits
 Release 1.2
 -----------
 
+Figures of the layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two layouts of release 1.2 keep release 1.1's outline, pins and grid, so the pin tables above
+hold for them. Their timing, clock and power figures are these.
+
+.. list-table:: Layout runs 39 and 40 (records 41 and 42)
+   :header-rows: 1
+
+   * - figure
+     - ``illite_gpm``
+     - ``illite_gpm_l8``
+   * - setup slack at SS, TT, FF (ps)
+     - +21.2, +123.0, +163.5
+     - +22.2, +116.4, +162.8
+   * - hold slack at SS, TT, FF (ps)
+     - +21.5, +14.3, +7.5
+     - +30.4, +16.1, +7.8
+   * - shift setup at SS (ns)
+     - +4.58
+     - +5.29
+   * - mean ``core_clk`` register arrival at SS (ps)
+     - 261.6
+     - 241.4
+   * - port registers' spread from the mean (ps)
+     - 22.8
+     - 18.5
+   * - ``core_clk`` insertion at SS with OCV (ps, ``make check-insertion``)
+     - 179.2 to 302.3
+     - 117.8 to 279.2
+   * - power on the workload at TT (mW)
+     - 195.7
+     - 194.0
+   * - static drop at TT, sign-off (VDD, VSS)
+     - 1.95%, 1.90%
+     - 1.89%, 2.01%
+   * - static drop at SS 0.63 V, own estimate (VDD, VSS)
+     - 1.99%, 2.09%
+     - 1.96%, 2.22%
+
+The timing models and constraints of both layouts are read back by ``make views`` (18 checks pass
+on each), and the worst paths and SRAM timing are in ``doc/worst_paths.rst`` and
+``doc/worst_paths_l8.rst``. Spare cells add no pin and no supply connection beyond the rails, and
+draw only leakage.
+
 Metal-only revisions
 ~~~~~~~~~~~~~~~~~~~~
 
