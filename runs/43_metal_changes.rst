@@ -1,5 +1,5 @@
 Metal-only changes revision_1 and enable_clear, records 43 to 45
-===============================================================
+================================================================
 
 The metal-only ECO stage was qualified on two changes of ``eco/``, each applied by ``make eco-metal``
 to a copy of a release 1.2 layout (layout run 39 for ``illite_gpm``, run 40 for ``illite_gpm_l8``) in
