@@ -116,3 +116,137 @@ eight buffers for four late pins, and the configurations' bound on added cells w
      - 82, 1,000
      - 72, 888
      - 72, 888
+
+Before and after
+----------------
+
+The 1.1 columns are layout runs 26 and 30 with their whole sign-off runs, records 27 and 31 (their
+placed densities from rebuilds of those layouts at release 1.1's commit). The 1.2 columns are layout
+runs 39 and 40 with records 41 and 42. Placed density is the area of the standard cells, taps and
+spares whose centre lies in a region (fill and decap left out) over the region's area, as
+``scripts/region_density.py`` measures it on the final DEF with the regions of the spare check.
+
+.. list-table:: Release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - run 26 (16 lanes)
+     - run 39 (16 lanes)
+     - run 30 (8 lanes)
+     - run 40 (8 lanes)
+   * - setup slack SS, TT, FF (ps)
+     - +21.2, +121.1, +162.5
+     - +21.2, +123.0, +163.5
+     - +28.8, +119.9, +162.6
+     - +22.2, +116.4, +162.8
+   * - hold slack SS, TT, FF (ps)
+     - +28.2, +16.1, +8.3
+     - +21.5, +14.3, +7.5
+     - +15.6, +11.0, +7.1
+     - +30.4, +16.1, +7.8
+   * - SLVT share of logic instances
+     - 23.6%
+     - 21.5%
+     - 20.7%
+     - 19.4%
+   * - hold buffers, share of cell area
+     - 3.3%
+     - 3.4%
+     - 3.9%
+     - 3.7%
+   * - core_clk insertion at SS with OCV (ps)
+     - 172.6 to 290.6
+     - 179.2 to 302.3
+     - 154.5 to 280.3
+     - 117.8 to 279.2
+   * - power on the workload at TT (mW)
+     - 196.4
+     - 195.7
+     - 194.1
+     - 194.0
+   * - static drop at TT, VDD and VSS (sign-off)
+     - 1.65%, 1.70%
+     - 1.95%, 1.90%
+     - 1.88%, 2.19%
+     - 1.89%, 2.01%
+   * - static drop at SS 0.63 V, VDD and VSS (make drop-ss)
+     - 1.69%, 1.90%
+     - 1.99%, 2.09%
+     - 1.93%, 2.39%
+     - 1.96%, 2.22%
+   * - spare clusters, cells
+     - 0, 0
+     - 82, 1,000
+     - 0, 0
+     - 72, 888
+   * - placed density, ingress
+     - 18.7%
+     - 21.9%
+     - 13.0%
+     - 13.9%
+   * - placed density, store0
+     - 28.8%
+     - 31.5%
+     - 27.6%
+     - 31.5%
+   * - placed density, store1
+     - 54.7%
+     - 60.0%
+     - 57.0%
+     - 59.3%
+   * - placed density, store2
+     - 54.0%
+     - 49.2%
+     - 56.6%
+     - 48.0%
+   * - placed density, lane0
+     - 49.5%
+     - 48.3%
+     - 35.1%
+     - 40.8%
+   * - placed density, lane1
+     - 43.3%
+     - 35.1%
+     - 32.9%
+     - 30.6%
+   * - placed density, east
+     - 37.8%
+     - 44.4%
+     - 39.6%
+     - 39.4%
+   * - placed density, middle0
+     - 57.6%
+     - 58.1%
+     - 54.5%
+     - 55.2%
+   * - placed density, middle1
+     - 59.2%
+     - 57.0%
+     - 63.3%
+     - 60.8%
+   * - placed density, middle2
+     - 57.3%
+     - 56.3%
+     - 54.0%
+     - 57.3%
+   * - placed density, middle3
+     - 59.1%
+     - 49.6%
+     - 61.8%
+     - 60.8%
+   * - placed density, middle4
+     - 61.4%
+     - 59.6%
+     - 21.1%
+     - 53.1%
+   * - placed density, middle5
+     - 34.2%
+     - 59.9%
+     - 32.5%
+     - 49.0%
+
+The regions move by several points either way, because placement starts from a new netlist. The
+spares take about 0.8% (16 lanes) and 1.0% (8 lanes) of the cell area. Setup at SS keeps its value
+on the 16-lane block and loses 6.6 ps on the derivative, and hold at FF stays between +7 and +8 ps
+on both. The VDD drop of the 16-lane block rose by 0.3 points. Its cause was not traced, and both
+rails of both products stay under 3%.
