@@ -250,3 +250,21 @@ spares take about 0.8% (16 lanes) and 1.0% (8 lanes) of the cell area. Setup at 
 on the 16-lane block and loses 6.6 ps on the derivative, and hold at FF stays between +7 and +8 ps
 on both. The VDD drop of the 16-lane block rose by 0.3 points. Its cause was not traced, and both
 rails of both products stay under 3%.
+
+Sign-off
+--------
+
+Records 41 and 42 are the whole sign-off runs of runs 39 and 40, made with ``--record`` by ``make
+signoff`` and ``make signoff PRODUCT=l8`` in a clean clone, one after the other: SIGNOFF PASS with
+29 checks each. Records 46 and 47 are the release runs at commit baf5f8a on the same build:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS illite_gpm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS illite_gpm_l8: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own target checks that ``make signoff`` runs afterwards passed after each of the four runs, but
+after record 41, where the scan shift check counted the spare flops as scan flops left off the
+chains. That check was corrected and passed on run 39 before record 42 was made.

@@ -512,6 +512,26 @@ The runs used four netlists, as the RTL changed between them:
      - 0
      - 43,702
      - `43 <43_metal_changes.rst>`_
+   * - 46
+     - 5
+     - release run on run 39 at commit baf5f8a, SIGNOFF PASS, record 18 of 18
+     - 21.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 43,702
+     - `34 <34_spare_cells.rst>`_
+   * - 47
+     - L8b
+     - release run on run 40 at commit baf5f8a, SIGNOFF PASS, record 18 of 18
+     - 22.2
+     - 0
+     - 7.8
+     - 
+     - 0
+     - 40,053
+     - `34 <34_spare_cells.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.
