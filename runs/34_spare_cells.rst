@@ -267,4 +267,4 @@ signoff`` and ``make signoff PRODUCT=l8`` in a clean clone, one after the other:
 
 The own target checks that ``make signoff`` runs afterwards passed after each of the four runs, but
 after record 41, where the scan shift check counted the spare flops as scan flops left off the
-chains. That check was corrected and passed on run 39 before record 42 was made.
+chains. That check was corrected and passed on run 39 while record 42 ran.
