@@ -14,12 +14,14 @@ PRODUCT ?= 16
 ifeq ($(PRODUCT),16)
 CELL := illite_gpm
 BUILD := build
+CORE_PERIOD_PS ?= 667
 DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/illite_gpm_eco.toml
 FEED_POINTS := signoff/feed_points.toml
 else ifeq ($(PRODUCT),l8)
 CELL := illite_gpm_l8
 BUILD := build/l8
+CORE_PERIOD_PS ?= 709
 DESIGN_JSON := designs/illite_gpm_l8.json
 SIGNOFF_CONFIG := signoff/illite_gpm_l8.toml
 FEED_POINTS := signoff/feed_points_l8.toml
@@ -36,7 +38,7 @@ LAYOUT_DIR ?= $(ECO_DIR)
 STAMPS := $(PNR_DIR)/stamps
 LOGS := $(PNR_DIR)/logs
 
-export PRODUCT DESIGN_JSON LIB_DIR NETLIST FUNC_SDC PNR_DIR ECO_DIR
+export PRODUCT DESIGN_JSON LIB_DIR NETLIST FUNC_SDC PNR_DIR ECO_DIR CORE_PERIOD_PS
 export THREADS := $(PNR_THREADS)
 
 # content stamps
@@ -45,6 +47,14 @@ export THREADS := $(PNR_THREADS)
 %.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the core clock period that synthesis and layout close at: the 16-lane layout serves both grades, so it
+# is built at the 1.5 GHz grade's period
+PERIOD_FILE := $(BUILD)/core_period.txt
+$(PERIOD_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "CORE_PERIOD_PS $(CORE_PERIOD_PS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 include make/frontend.mk
@@ -56,7 +66,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl $(wildcard tools/pnr_hooks.tcl)
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/1_pdn.odb
 
-$(STAMPS)/floorplan.sha: $(NETLIST) $(FUNC_SDC) $(LIB_DIR)/library.json $(LIB_DIR)/approved.txt \
+$(STAMPS)/floorplan.sha: $(NETLIST) $(FUNC_SDC) $(PERIOD_FILE) $(LIB_DIR)/library.json $(LIB_DIR)/approved.txt \
   $(FLOW_COMMON) flow/floorplan.tcl $(wildcard flow/pins_$(PRODUCT).tcl) scripts/scan_insert.tcl
 $(STAMPS)/pdn.sha: $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/pdn.tcl
 
@@ -72,7 +82,7 @@ $(PNR_DIR)/1_pdn.odb: $(STAMPS)/pdn.sha | $(PNR_DIR)/1_floorplan.odb
 .PHONY: place
 place: $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.png
 
-$(STAMPS)/place.sha: $(STAMPS)/pdn.sha $(FUNC_SDC) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl scripts/scan_stitch.tcl
+$(STAMPS)/place.sha: $(STAMPS)/pdn.sha $(FUNC_SDC) $(PERIOD_FILE) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl scripts/scan_stitch.tcl
 
 $(PNR_DIR)/2_place.odb: $(STAMPS)/place.sha | $(PNR_DIR)/1_pdn.odb
 	@mkdir -p $(LOGS)
@@ -88,7 +98,7 @@ cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/4_route.odb
 finish: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 
-$(STAMPS)/cts.sha: $(STAMPS)/place.sha $(FUNC_SDC) $(FLOW_COMMON) flow/cts.tcl
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha $(FUNC_SDC) $(PERIOD_FILE) $(FLOW_COMMON) flow/cts.tcl
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha $(FLOW_COMMON) flow/route.tcl
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha $(FLOW_COMMON) flow/finish.tcl
 

@@ -56,6 +56,9 @@
    "sync": false
   }
  ],
+ "defines": {
+  "GPM_REVISION": "16"
+ },
  "bench": {
   "top": "illite_gpm_tb",
   "files": [

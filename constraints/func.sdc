@@ -1,7 +1,13 @@
 # functional mode: times in ps, loads in fF
 
+# core clock period in ps, given by the configuration: 709 for illite_gpm and illite_gpm_l8, 667 for illite_gpm_1500
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set to a period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # clocks
-create_clock -name core_clk -period 709 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -60,7 +66,7 @@ set_input_delay {*}$fabric_outside -max 250 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
 
 # core reset: asynchronous at the pin and synchronized inside, so only its delay to the synchronizer is bounded
-set_max_delay 709 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # scan ports: chains are timed in the shift mode, here they carry the functional budget of their domain
@@ -77,7 +83,7 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
 
 # clock-domain crossings: every one is a synchronizer, a held-data handshake or a toggle, so the delay is
 # bounded to one core period for the receiving stage and the hold check is removed
-set_max_delay 709 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]

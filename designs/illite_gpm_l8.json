@@ -57,7 +57,8 @@
   }
  ],
  "defines": {
-  "GPM_LANES": "8"
+  "GPM_LANES": "8",
+  "GPM_REVISION": "16"
  },
  "bench": {
   "top": "illite_gpm_tb",

@@ -17,7 +17,7 @@ $(LIB_DIR)/library.json $(LIB_DIR)/approved.txt &: $(LIB_DIR)/stamps/lib.sha
 .PHONY: synth
 synth: $(NETLIST)
 
-$(STAMPS)/synth.sha: $(RTL) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(FUNC_SDC) $(LIB_DIR)/approved.txt
+$(STAMPS)/synth.sha: $(RTL) $(DESIGN_JSON) $(SYNTH_SCRIPT) $(FUNC_SDC) $(PERIOD_FILE) $(LIB_DIR)/approved.txt
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LIB_DIR) $(FUNC_SDC) $(SYNTH_DEFINES) $(SYNTH_THREADS) $(RTL) \

@@ -1,12 +1,5 @@
-# modes, macros, scan, power workload, crossings and allowed cases, shared by the layout and its ECO
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# macros, scan, power workload, crossings and allowed cases, shared by the layout and its ECO
+# The modes, which carry the core clock period, come from signoff/modes_709.toml or signoff/modes_667.toml.
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,4 +1,4 @@
-include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml"]
+include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml", "signoff/modes_709.toml"]
 design = "design.json"
 patience = 3
 

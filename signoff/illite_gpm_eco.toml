@@ -1,6 +1,6 @@
 # the release layout: the routed layout with the scan enable hold repair of the shift mode and the
 # threshold swaps that recover setup
-include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml"]
+include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml", "signoff/modes_709.toml"]
 name = "illite_gpm"
 design = "design.json"
 patience = 3

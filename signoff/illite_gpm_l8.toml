@@ -1,5 +1,5 @@
 # the eight-lane derivative: its routed layout with the scan enable hold repair of the shift mode
-include = ["signoff/illite_gpm_l8.limits.toml", "signoff/feed_points_l8.toml", "signoff/illite_gpm.common.toml"]
+include = ["signoff/illite_gpm_l8.limits.toml", "signoff/feed_points_l8.toml", "signoff/illite_gpm.common.toml", "signoff/modes_709.toml"]
 design = "designs/illite_gpm_l8.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # the rising edge of CORE_RESET clears CTRL.ENABLE, on spare cells of the 16-lane release layout
-include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml"]
+include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml", "signoff/modes_709.toml"]
 name = "illite_gpm_enable_clear"
 design = "$eco_dir/design.json"
 patience = 3

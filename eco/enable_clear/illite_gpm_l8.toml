@@ -1,5 +1,5 @@
 # the rising edge of CORE_RESET clears CTRL.ENABLE, on spare cells of the eight-lane release layout
-include = ["signoff/illite_gpm_l8.limits.toml", "signoff/feed_points_l8.toml", "signoff/illite_gpm.common.toml"]
+include = ["signoff/illite_gpm_l8.limits.toml", "signoff/feed_points_l8.toml", "signoff/illite_gpm.common.toml", "signoff/modes_709.toml"]
 name = "illite_gpm_l8_enable_clear"
 design = "$eco_dir/design.json"
 patience = 3

@@ -1,5 +1,5 @@
-# metal revision 1 of the 16-lane release layout: INFO[23:16] reads 1
-include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml"]
+# metal revision 1 of the 16-lane release layout: INFO[23:16] reads 0x11
+include = ["signoff/illite_gpm.limits.toml", "signoff/feed_points.toml", "signoff/illite_gpm.common.toml", "signoff/modes_709.toml"]
 name = "illite_gpm_revision_1"
 design = "$eco_dir/design.json"
 patience = 3

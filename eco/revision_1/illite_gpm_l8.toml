@@ -1,5 +1,5 @@
-# metal revision 1 of the eight-lane release layout: INFO[23:16] reads 1
-include = ["signoff/illite_gpm_l8.limits.toml", "signoff/feed_points_l8.toml", "signoff/illite_gpm.common.toml"]
+# metal revision 1 of the eight-lane release layout: INFO[23:16] reads 0x11
+include = ["signoff/illite_gpm_l8.limits.toml", "signoff/feed_points_l8.toml", "signoff/illite_gpm.common.toml", "signoff/modes_709.toml"]
 name = "illite_gpm_l8_revision_1"
 design = "$eco_dir/design.json"
 patience = 3
