@@ -680,14 +680,14 @@ RVT, so that no spare adds to the SLVT share.
      - 1
      - comparison and parity
    * - ``SDFHx1``
-     - 1 (2 in the east strip)
+     - 1 (2 where ``fabric_clk`` needs one)
      - a new register, the design's own scan flop
    * - ``TIELOx1``
      - 1
      - ties every input of the cluster low
 
-A cluster takes about 1.5 um2. The 16-lane block has 82 clusters (1,000 cells)
-and the derivative 72 (888 cells), 0.8% and 1.0% of their placed
+A cluster takes about 1.5 um2. The 16-lane block has 82 clusters (1,004 cells)
+and the derivative 72 (891 cells), 0.8% and 1.0% of their placed
 standard-cell area. Every input of a spare, the flop's D, SI,
 SE and CLK pins included, is on the cluster's tie net, and every output is open.
 The gates and the tie cell are ``dont_touch``, so that repair and clock tree
@@ -717,12 +717,36 @@ gate at SS, so a spare in reach behaves like the gate it replaces.
 
 A used spare flop is clocked from a free-running leaf net of the domain it
 serves, never from a gated branch, and takes that domain's synchronous reset
-through spare gates. The ``fabric_clk`` logic (the AHB-Lite slave and the
-fabric side of the weight bridge) sits in the east strip, so every east strip
-cluster holds a second flop for ``fabric_clk`` use. All other flops are counted
-for ``core_clk``. A spare cell that an ECO uses is no longer spare, so each ECO
-record states which spares it took. The counts per region and kind are given
-below, and ``make check-spares`` checks them on the final layout.
+through spare gates. Flops for ``fabric_clk`` use are named ``_flop_fabric``,
+and all other flops are counted for ``core_clk``. Every east strip cluster
+holds a fabric flop. The ``fabric_clk`` logic (the AHB-Lite slave and the
+fabric side of the weight bridge) is not fenced, however, and in both products
+the placer spreads its 190 registers from about x = 243 um, in and beside the
+lane 1 channel, to the east strip. The placement stage therefore finds the
+``fabric_clk`` registers after global placement by tracing the clock net from
+the ``fabric_clk`` port through buffers, inverters and clock gates. While a
+register has no fabric flop within r, the cluster that reaches the most such
+registers gets a fabric flop, and a tie goes to the first cluster in site
+order. The 16-lane block gets four more fabric flops in this way and the
+derivative three. A different netlist or floorplan can move these flops to
+other clusters, and the placement log then gives the new counts per region.
+
+A spare cell that an ECO uses is no longer spare, so each ECO record states
+which spares it took. The counts per region, kind and domain are given below,
+and ``make check-spares`` checks them on the final layout. The check also
+traces both clocks from their ports. Every register of a domain must have a
+spare flop of that domain within R. Once the clock tree is built, a
+``fabric_clk`` register must also have a spare flop within R that has a
+free-running ``fabric_clk`` leaf net within R, measured to the net's driver or
+to any register on it, since an ECO can tap the net anywhere. Leaves behind a
+clock gate do not count. A placed layout has no leaf nets yet, so there the
+leaf part is reported as not judged.
+
+The same distance is reported for ``core_clk`` but not judged. Every register
+of the rank unit sits behind one of its clock gates, so the east strip has no
+free-running ``core_clk`` leaf near the rank unit (up to 88 um away on the
+release 1.2 layout). A core register added there by a metal-only change must
+be clocked over that distance, or from a gated leaf whose enable it can share.
 
 .. list-table:: Spare cells of illite_gpm
    :header-rows: 1
@@ -809,7 +833,7 @@ below, and ``make check-spares`` checks them on the final layout.
      - 14
      - 14
      - 14
-     - 0
+     - 3
      - 14
    * - east
      - 16
@@ -881,7 +905,7 @@ below, and ``make check-spares`` checks them on the final layout.
      - 2
      - 2
      - 2
-     - 0
+     - 1
      - 2
    * - middle5
      - 1
@@ -905,7 +929,7 @@ below, and ``make check-spares`` checks them on the final layout.
      - 82
      - 82
      - 82
-     - 16
+     - 20
      - 82
 
 .. list-table:: Spare cells of illite_gpm_l8
@@ -993,7 +1017,7 @@ below, and ``make check-spares`` checks them on the final layout.
      - 7
      - 7
      - 7
-     - 0
+     - 2
      - 7
    * - east
      - 24
@@ -1077,7 +1101,7 @@ below, and ``make check-spares`` checks them on the final layout.
      - 1
      - 1
      - 1
-     - 0
+     - 1
      - 1
    * - Total
      - 72
@@ -1089,7 +1113,7 @@ below, and ``make check-spares`` checks them on the final layout.
      - 72
      - 72
      - 72
-     - 24
+     - 27
      - 72
 
 Revision field

@@ -143,6 +143,114 @@ foreach region $regions {
     $name $width $height $x0 $y0 $lines $along]
 }
 
+# registers of the fabric clock, traced from its port through buffers, inverters and clock gates
+set fabric_registers {}
+set port [$block findBTerm $scan(fabric_clock)]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  error "no net on the port $scan(fabric_clock)"
+}
+set clock_nets [list [$port getNet]]
+set seen_nets {}
+while {[llength $clock_nets] > 0} {
+  set clock_nets [lassign $clock_nets net]
+  if {$net eq "NULL" || [dict exists $seen_nets [$net getName]]} continue
+  dict set seen_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set gated_clock [$inst findITerm GCLK]
+      if {$gated_clock ne "NULL"} {
+        lappend clock_nets [$gated_clock getNet]
+      } else {
+        lappend fabric_registers $inst
+      }
+      continue
+    }
+    set inputs 0
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$mterm getIoType] eq "INPUT"} {
+        incr inputs
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        lappend outputs [$mterm getName]
+      }
+    }
+    if {$inputs != 1 || [llength $outputs] != 1} {
+      error "[$inst getName] [[$iterm getMTerm] getName] on the $scan(fabric_clock) network is neither\
+        a buffer, a clock gate nor a register"
+    }
+    lappend clock_nets [[$inst findITerm [lindex $outputs 0]] getNet]
+  }
+}
+if {[llength $fabric_registers] == 0} {
+  error "no registers behind $scan(fabric_clock)"
+}
+
+# fabric spare flops within reach of every fabric register
+# The east strip's clusters hold one already. Of the other clusters, the one that reaches the most
+# registers still without a fabric flop takes the next, and the first in site order wins a tie.
+set fabric_points {}
+foreach inst $fabric_registers {
+  set box [$inst getBBox]
+  lappend fabric_points [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+}
+set uncovered {}
+for {set register 0} {$register < [llength $fabric_points]} {incr register} {
+  dict set uncovered $register 1
+}
+set site_domains {}
+set site_reach {}
+foreach site $sites {
+  lassign $site region index x y
+  set domains $spares(flop_domains)
+  if {$region eq "east"} {
+    set domains $spares(east_flop_domains)
+  }
+  set reached {}
+  set register 0
+  foreach point $fabric_points {
+    lassign $point px py
+    if {hypot($px - $x, $py - $y) <= $reach} {
+      lappend reached $register
+    }
+    incr register
+  }
+  if {"fabric" in $domains} {
+    foreach register $reached {
+      dict unset uncovered $register
+    }
+  }
+  lappend site_domains $domains
+  lappend site_reach $reached
+}
+while {[dict size $uncovered] > 0} {
+  set best -1
+  set best_count 0
+  for {set site_index 0} {$site_index < [llength $sites]} {incr site_index} {
+    if {"fabric" in [lindex $site_domains $site_index]} continue
+    set count 0
+    foreach register [lindex $site_reach $site_index] {
+      incr count [dict exists $uncovered $register]
+    }
+    if {$count > $best_count} {
+      set best $site_index
+      set best_count $count
+    }
+  }
+  if {$best < 0} {
+    set register [lindex [dict keys $uncovered] 0]
+    error "fabric register [[lindex $fabric_registers $register] getName] is beyond the reach of every cluster"
+  }
+  lset site_domains $best [concat [lindex $site_domains $best] fabric]
+  foreach register [lindex $site_reach $best] {
+    dict unset uncovered $register
+  }
+}
+
 # clusters: gates and flops on two rows about the site, all inputs on the cluster's tie cell
 proc spare_cell {master_name name x y} {
   set master [$::db findMaster $master_name]
@@ -156,6 +264,8 @@ proc spare_cell {master_name name x y} {
 }
 
 set spare_count 0
+set fabric_count {}
+set site_index 0
 foreach site $sites {
   lassign $site region index x y
   set prefix [format "spare_%s_%02d" $region $index]
@@ -165,10 +275,11 @@ foreach site $sites {
       lappend cells [list $master_name ${prefix}_${kind}_$copy 1]
     }
   }
-  set domains $spares(flop_domains)
-  if {$region eq "east"} {
-    set domains $spares(east_flop_domains)
+  set domains [lindex $site_domains $site_index]
+  if {"fabric" in $domains} {
+    dict incr fabric_count $region
   }
+  incr site_index
   foreach domain $domains {
     lappend cells [list $spares(flop) ${prefix}_flop_$domain 0]
   }
@@ -197,6 +308,7 @@ foreach site $sites {
   $tie_net setDoNotTouch 1
 }
 puts "spares: [llength $sites] clusters, $spare_count cells"
+puts "spares: [llength $fabric_registers] $scan(fabric_clock) registers, fabric flops by region: $fabric_count"
 
 # revision tie pairs beside the read multiplexer gate that each bit feeds
 set pair_count 0

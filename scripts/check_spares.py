@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the spare cells of a placed or routed DEF to the specification's table, ties and reach."""
+"""Hold the spare cells of a placed or routed DEF to the specification's table, ties, reach and clock domains."""
 
 import argparse
 import json
@@ -20,6 +20,10 @@ FLOP_PINS_TIED = ("D", "SI", "SE", "CLK")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
 WIRING = re.compile(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD|SHIELD)\b")
 NUMBER = re.compile(r"^(-?\d+|\*)$")
+# The rank unit's registers all sit behind its clock gates, so the east strip has no free-running core_clk
+# leaf near it: the core leaf reach is printed, and only the fabric one is judged.
+LEAF_JUDGED = ("fabric",)
+CLOCK_PORTS = {"core": "core_clk", "fabric": "fabric_clk"}
 
 # table column, kind in the spare's name, master
 COLUMNS = {
@@ -124,7 +128,7 @@ def read_components(lines, path, scale, layout):
 
 
 def read_nets(lines, path, layout, special):
-    # only nets with a spare pin are kept
+    # every regular net, for the clock networks, but only special nets with a spare pin
     end = "END SPECIALNETS" if special else "END NETS"
     name = None
     connections = []
@@ -153,6 +157,7 @@ def read_nets(lines, path, layout, special):
         if wiring:
             text = text[:wiring.start()]
             in_wiring = True
+            layout["wired"] |= not special
         elif text.startswith("+"):
             in_wiring = False
         for match in CONNECTION.finditer(text):
@@ -164,7 +169,7 @@ def read_nets(lines, path, layout, special):
         if rest:
             raise CheckFailed(f"{path}:{number}: net line not understood: {line.strip()[:120]}")
         if closing:
-            if any(instance.startswith("spare_") for instance, _ in connections):
+            if not special or any(instance.startswith("spare_") for instance, _ in connections):
                 nets = layout["special_nets" if special else "nets"]
                 if name in nets:
                     raise CheckFailed(f"{path}: net {name} given twice")
@@ -176,7 +181,7 @@ def read_nets(lines, path, layout, special):
 def read_def(path):
     if not Path(path).is_file():
         raise CheckFailed(f"missing {path}")
-    layout = {"rows": [], "components": [], "nets": {}, "special_nets": {}, "counts": {}}
+    layout = {"rows": [], "components": [], "nets": {}, "special_nets": {}, "counts": {}, "wired": False}
     scale = None
     with open(path) as handle:
         lines = enumerate(handle, 1)
@@ -361,6 +366,57 @@ def region_of(point, regions):
         if x0 - 1e-6 <= x <= x1 + 1e-6 and y0 - 1e-6 <= y <= y1 + 1e-6:
             return name
     return None
+
+
+def trace_clock(port, layout, masters, components, pin_nets):
+    # A cell on the network is a clock gate when its clock pin leads to GCLK, a register when its clock pin
+    # leads anywhere else, and a buffer or inverter when it has one input and one output.
+    network = {"registers": {}, "leaves": {}, "buffers": 0, "gates": 0, "macros": 0, "faults": []}
+    start = pin_nets.get(("PIN", port))
+    if start is None:
+        network["faults"].append(f"no net on the port {port}")
+        return network
+    queue, seen = [(start, False)], set()
+    while queue:
+        net_name, gated = queue.pop()
+        if net_name in seen:
+            continue
+        seen.add(net_name)
+        driver, sinks = None, 0
+        for instance, pin in layout["nets"][net_name]["connections"]:
+            if instance == "PIN":
+                continue
+            master_name = components[instance]["master"]
+            master = masters[master_name]
+            info = master["pins"].get(pin)
+            if info is None:
+                network["faults"].append(f"{instance} has no pin {pin} in {master_name}")
+                continue
+            if info["direction"] == "OUTPUT":
+                driver = instance
+                continue
+            signals = {name: other for name, other in master["pins"].items() if other["use"] not in ("POWER", "GROUND")}
+            outputs = [name for name, other in signals.items() if other["direction"] == "OUTPUT"]
+            inputs = [name for name, other in signals.items() if other["direction"] == "INPUT"]
+            if master["class"].startswith("BLOCK"):
+                network["macros"] += 1
+            elif info["use"] == "CLOCK" and outputs == ["GCLK"]:
+                network["gates"] += 1
+                if (instance, "GCLK") in pin_nets:
+                    queue.append((pin_nets[(instance, "GCLK")], True))
+            elif info["use"] == "CLOCK":
+                network["registers"][instance] = net_name
+                sinks += 1
+            elif len(inputs) == 1 and len(outputs) == 1:
+                network["buffers"] += 1
+                if (instance, outputs[0]) in pin_nets:
+                    queue.append((pin_nets[(instance, outputs[0])], gated))
+            else:
+                network["faults"].append(f"{instance} {pin} ({master_name}) is neither a buffer, a clock gate "
+                                         f"nor a register clock pin")
+        if sinks:
+            network["leaves"][net_name] = (driver, gated, sinks)
+    return network
 
 
 def nearest_distances(points, targets):
@@ -579,7 +635,79 @@ def check(args):
     print(f"FIGURE spare_logic_cells {len(logic)}")
     print(f"FIGURE spare_cells_beyond_reach {int(beyond.sum())}")
 
-    print(f"{len(failures)} failed")
+    # spare flops per clock domain
+    # A register needs a spare flop of its own domain within reach, and once the clock tree is built that
+    # flop needs a free-running leaf net of the domain within reach, so that a used flop takes an ungated clock.
+    pin_nets = {connection: net_name for net_name, net in layout["nets"].items() for connection in net["connections"]}
+    not_judged = []
+    for domain, port in CLOCK_PORTS.items():
+        network = trace_clock(port, layout, masters, components, pin_nets)
+        if network["faults"]:
+            judge(False, f"{port}: clock network understood", network["faults"])
+            continue
+        leaves = network["leaves"]
+        free_leaves = sorted(net for net, (driver, gated, _) in leaves.items() if not gated and driver is not None)
+        print(f"info  {port}: {len(network['registers'])} registers, {network['buffers']} buffers and inverters, "
+              f"{network['gates']} clock gates, {network['macros']} macro pins, {len(leaves)} leaf nets of which "
+              f"{len(free_leaves)} free-running with a driver cell")
+        registers = sorted(network["registers"])
+        flops = sorted(name for name, spare in spares.items() if spare["kind"] == f"flop_{domain}")
+        if not registers:
+            judge(False, f"{port}: no registers behind the port")
+            continue
+        if not flops:
+            judge(False, f"{port}: every one of {len(registers)} registers within {reach:g} um of one of 0 "
+                  f"{domain} spare flops")
+            continue
+        register_points = numpy.array([centre(components[name], masters) for name in registers])
+        flop_points = numpy.array([centre(components[name], masters) for name in flops])
+        pairs = numpy.sqrt(((register_points[:, None, :] - flop_points[None, :, :]) ** 2).sum(axis=2))
+        nearest = pairs.min(axis=1)
+        worst = int(nearest.argmax())
+        far = nearest > reach + 1e-9
+        print(f"FIGURE spare_flop_reach_worst_um_{domain} {nearest[worst]:.2f}")
+        judge(not far.any(), f"{port}: every one of {len(registers)} registers within {reach:g} um of one of "
+              f"{len(flops)} {domain} spare flops, worst {nearest[worst]:.2f} um from {registers[worst]} at "
+              f"({register_points[worst][0]:.2f}, {register_points[worst][1]:.2f}), {int(far.sum())} registers beyond",
+              [f"{registers[index]} at ({register_points[index][0]:.2f}, {register_points[index][1]:.2f}) "
+               f"{nearest[index]:.2f} um from {flops[int(pairs[index].argmin())]}"
+               for index in numpy.argsort(-nearest)[:int(far.sum())]])
+
+        # A placed layout has neither a tree nor wires, and a routed one without a tree fails below.
+        if network["buffers"] == 0 and not layout["wired"]:
+            print(f"note  {port} leaf reach: not judged on a placed layout, which has no clock tree and so no "
+                  f"leaf drivers; only the register to spare flop reach above is judged")
+            not_judged.append(port)
+            continue
+        if not free_leaves:
+            judge(False, f"{port}: no free-running leaf net with a driver cell")
+            continue
+        # An ECO taps the leaf net wherever it runs, so its driver and every register on it count.
+        free = set(free_leaves)
+        leaf_cells = [leaves[net][0] for net in free_leaves]
+        leaf_cells += [name for name, net in network["registers"].items() if net in free]
+        leaf_points = numpy.array([centre(components[name], masters) for name in leaf_cells])
+        flop_leaf = nearest_distances(flop_points, leaf_points)
+        # per register, the flop in reach with the nearest leaf
+        best = numpy.where(pairs <= reach + 1e-9, flop_leaf[None, :], numpy.inf).min(axis=1)
+        served = numpy.isfinite(best)
+        bad = best > reach + 1e-9
+        worst = int(numpy.where(served, best, -1.0).argmax())
+        if served.any():
+            print(f"FIGURE spare_flop_leaf_worst_um_{domain} {best[worst]:.2f}")
+        if domain not in LEAF_JUDGED:
+            print(f"note  {port} leaf reach: reported, not judged: {int(bad.sum())} registers have no {domain} spare "
+                  f"flop in reach with a free-running leaf net in reach of it, worst {best[worst]:.2f} um for "
+                  f"{registers[worst]}")
+            continue
+        judge(not bad.any(), f"{port}: every register has a {domain} spare flop within {reach:g} um with a "
+              f"free-running {port} leaf net (driver or register) within {reach:g} um of the flop, worst {best[worst]:.2f} um for "
+              f"{registers[worst]}, {int(bad.sum())} registers without",
+              [f"{registers[index]} at ({register_points[index][0]:.2f}, {register_points[index][1]:.2f}): "
+               + (f"leaf {best[index]:.2f} um from its best flop" if served[index] else "no flop in reach")
+               for index in numpy.argsort(-numpy.where(served, best, 1e9))[:int(bad.sum())]])
+
+    print(f"{len(failures)} failed" + (f", leaf reach of {' and '.join(not_judged)} not judged" if not_judged else ""))
     print("FAIL" if failures else "PASS")
     return not failures
 
@@ -593,17 +721,22 @@ def write_bad_layout(good, bad, case):
         raise CheckFailed(f"{good}: no spare NAND2 to break")
     victim = victim.group(1)
 
+    def drop(section, text, name):
+        match = re.search(rf"^{section} (\d+) ;\n(.*?)^END {section}", text, re.M | re.S)
+        statements = re.findall(r"^\s*- .*?;\s*$\n", match.group(2), re.M | re.S)
+        kept = [statement for statement in statements if not re.match(rf"\s*- {name}\s", statement)]
+        if len(kept) == len(statements):
+            raise CheckFailed(f"{good}: no {name} in {section}")
+        body = f"{section} {len(kept)} ;\n" + "".join(kept)
+        return text[:match.start()] + body + text[match.start(2) + len(match.group(2)):]
+
     if case == "drop-region":
         # every spare_lane1_* component and net
-        def drop(section, text):
-            match = re.search(rf"^{section} (\d+) ;\n(.*?)^END {section}", text, re.M | re.S)
-            statements = re.findall(r"^\s*- .*?;\s*$\n", match.group(2), re.M | re.S)
-            kept = [statement for statement in statements if not statement.lstrip().startswith("- spare_lane1_")]
-            if len(kept) == len(statements):
-                raise CheckFailed(f"{good}: no spare_lane1_ in {section}")
-            body = f"{section} {len(kept)} ;\n" + "".join(kept)
-            return text[:match.start()] + body + text[match.start(2) + len(match.group(2)):]
-        text = drop("NETS", drop("COMPONENTS", text))
+        text = drop("NETS", drop("COMPONENTS", text, r"spare_lane1_\S+"), r"spare_lane1_\S+")
+    elif case == "drop-fabric-flops":
+        # every flop meant for fabric_clk, and its pins on the tie nets
+        text = drop("COMPONENTS", text, r"spare_\w+_flop_fabric")
+        text = re.sub(r"\( spare_\w+_flop_fabric \w+ \)", "", text)
     elif case == "open-input":
         connection = f"( {victim} B )"
         if text.count(connection) != 1:
@@ -622,7 +755,8 @@ def write_bad_layout(good, bad, case):
 def self_test(args):
     cases = {"drop-region": "spare counts per region and kind match the table",
              "open-input": "spare inputs on the tie net of their own cluster",
-             "connected-output": "spare outputs open"}
+             "connected-output": "spare outputs open",
+             "drop-fabric-flops": f"{CLOCK_PORTS['fabric']}: every one of"}
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     missed = 0
@@ -646,7 +780,7 @@ def self_test(args):
             and any(expected in line for line in reasons)
         missed += not failed
         state = "failed as expected" if failed else "did not fail on its check"
-        target = "spare_lane1_*" if case == "drop-region" else victim
+        target = {"drop-region": "spare_lane1_*", "drop-fabric-flops": "spare_*_flop_fabric"}.get(case, victim)
         print(f"self-test {case} ({target}): {state}: exit {run.returncode}")
         for index, line in enumerate(output):
             if line.startswith("FAIL  "):
@@ -665,7 +799,7 @@ def main():
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--chains", help="scan chain list of the same layout")
     parser.add_argument("--lef", action="append", help="LEF files (default: build/lib and the SRAMs)")
-    parser.add_argument("--self-test", action="store_true", help="show the check failing on three broken copies")
+    parser.add_argument("--self-test", action="store_true", help="show the check failing on four broken copies")
     parser.add_argument("--work", default="build/checks/spares", help="folder of the self-test's broken copies")
     args = parser.parse_args()
     try:
