@@ -144,34 +144,52 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/final.odb scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --width 800 $(ECO_DIR)/final.def $@
 
 # metal-only change of the release layout
-# ECO names a folder of eco/ that holds the change's patches of rtl/ and tb/, and for new logic a recipe
-# of it in registers' pins and ports. The sources are patched and synthesized in a copy, a copy of the
-# release layout is edited, and everything goes to a folder of its own.
+# ECO names a folder of eco/ that holds the change's patches of rtl/ and tb/, its define overrides, and for new
+# logic a recipe of it in registers' pins and ports. The sources are patched and synthesized in a copy, a copy of
+# the release layout is edited, and everything goes to a folder of its own, its hand-off views included.
+# ECO_CHANGE_DIR can point at a scratch change folder outside eco/ for a trial.
 ECO ?=
+ECO_CHANGE_DIR ?= eco/$(ECO)
 ECO_METAL_DIR ?= $(BUILD)/eco_metal/$(ECO)
 ECO_METAL_SRC = $(ECO_METAL_DIR)/src
 ECO_METAL_NETLIST = $(ECO_METAL_DIR)/synth/illite_gpm.v
-ECO_METAL_PATCHES = $(wildcard eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch)
-ECO_METAL_RECIPE = $(wildcard eco/$(ECO)/recipe.txt)
+ECO_METAL_PATCHES = $(wildcard $(ECO_CHANGE_DIR)/rtl.patch $(ECO_CHANGE_DIR)/bench.patch)
+ECO_METAL_DEFINES = $(wildcard $(ECO_CHANGE_DIR)/defines.json)
+ECO_METAL_RECIPE = $(wildcard $(ECO_CHANGE_DIR)/recipe.txt)
 ECO_METAL_ENV = ECO_METAL_DIR=$(ECO_METAL_DIR) ECO_RELEASE_DEF=$(ECO_DIR)/final.def
 ECO_METAL_CORNERS := SS FF
+ECO_METAL_VIEWS = $(ECO_METAL_DIR)/views
 
-.PHONY: eco-metal
-eco-metal: $(ECO_METAL_DIR)/final.gds $(ECO_METAL_DIR)/final.png $(ECO_METAL_DIR)/reports/timing.txt
+# the product's speed grades: a description of the copy for each further grade, and every grade's core period
+ECO_METAL_GRADES_16 := illite_gpm_1500
+ECO_METAL_GRADES := $(addprefix $(ECO_METAL_DIR)/,$(addsuffix .json,$(ECO_METAL_GRADES_$(PRODUCT))))
+ECO_METAL_PERIODS = $(VIEW_PERIODS)
 
-$(ECO_METAL_DIR)/design.json: $(DESIGN_JSON) $(ECO_METAL_PATCHES) $(wildcard rtl/*.sv tb/*.sv) scripts/eco_design.py
-	@test -n "$(ECO)" -a -d "eco/$(ECO)" || { echo "eco-metal: ECO must name a folder of eco/"; exit 1; }
+.PHONY: eco-metal eco-metal-self-test
+eco-metal: $(ECO_METAL_GRADES) $(ECO_METAL_DIR)/final.gds $(ECO_METAL_DIR)/final.png $(ECO_METAL_DIR)/reports/timing.txt
+	$(MAKE) views LAYOUT_DIR=$(ECO_METAL_DIR) VIEWS_DIR=$(ECO_METAL_VIEWS)
+
+$(ECO_METAL_DIR)/design.json: $(DESIGN_JSON) $(ECO_METAL_PATCHES) $(ECO_METAL_DEFINES) $(wildcard rtl/*.sv tb/*.sv) \
+  scripts/eco_design.py
+	@test -n "$(ECO)" -a -d "$(ECO_CHANGE_DIR)" || { echo "eco-metal: ECO must name a folder of eco/"; exit 1; }
 	@test "$(abspath $(ECO_METAL_DIR))" != "$(abspath $(ECO_DIR))" || { echo "eco-metal: ECO_METAL_DIR is the release folder"; exit 1; }
 	rm -rf $(ECO_METAL_SRC)
 	mkdir -p $(ECO_METAL_SRC)
 	cp -r rtl tb $(ECO_METAL_SRC)/
 	for patch in $(ECO_METAL_PATCHES); do patch -p1 -d $(ECO_METAL_SRC) --batch --forward < $$patch || exit 1; done
-	$(PYTHON) scripts/eco_design.py --design $(DESIGN_JSON) --copy $(ECO_METAL_SRC) --out $@
+	$(PYTHON) scripts/eco_design.py --design $(DESIGN_JSON) --copy $(ECO_METAL_SRC) \
+	  $(addprefix --defines ,$(ECO_METAL_DEFINES)) --out $@
 
+$(ECO_METAL_DIR)/%.json: designs/%.json $(ECO_METAL_DIR)/design.json
+	$(PYTHON) scripts/eco_design.py --design $< --copy $(ECO_METAL_SRC) $(addprefix --defines ,$(ECO_METAL_DEFINES)) --out $@
+
+# synthesis takes the defines of the copy's description, overrides included
 $(ECO_METAL_NETLIST): $(ECO_METAL_DIR)/design.json $(SYNTH_SCRIPT) $(FUNC_SDC)
 	@mkdir -p $(@D)
-	$(SYNTH) $(SYNTH_SCRIPT) $(@D) $(LIB_DIR) $(FUNC_SDC) $(SYNTH_DEFINES) $(SYNTH_THREADS) \
-	  $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$<'))['files']))") \
+	defines=$$($(PYTHON) -c "import json; d = json.load(open('$<')).get('defines') or {}; \
+	  print(','.join(f'{k}={v}' for k, v in d.items()) or '-')") && \
+	files=$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$<'))['files']))") && \
+	$(SYNTH) $(SYNTH_SCRIPT) $(@D) $(LIB_DIR) $(FUNC_SDC) $$defines $(SYNTH_THREADS) $$files \
 	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h '^cells\|^registers\|^area' $(@D)/results.txt
 
@@ -188,8 +206,15 @@ $(ECO_METAL_DIR)/final.def: $(ECO_METAL_DIR)/edits.txt $(FLOW_COMMON) flow/eco_m
 	@grep -h '^eco_metal:' $(@D)/eco_metal.log
 	$(ECO_METAL_ENV) $(PNR) flow/eco_metal_route.tcl 2>&1 | tee $(@D)/eco_metal_route.log > /dev/null
 	@grep -h '^eco_metal_route:' $(@D)/eco_metal_route.log
-	$(PYTHON) scripts/eco_splice.py $(@D)/patched.def $(@D)/scratch.def $(@D)/touched_nets.txt $@
+	$(PYTHON) scripts/eco_splice.py $(@D)/patched.def $(@D)/scratch.def $(@D)/touched_nets.txt $@ \
+	  --release $(ECO_DIR)/final.def
 	cp $(ECO_DIR)/scan_chains.txt $(@D)/scan_chains.txt
+
+# database, netlist and parasitics of the changed layout
+$(ECO_METAL_DIR)/final.odb $(ECO_METAL_DIR)/final.v $(ECO_METAL_DIR)/final.spef &: $(ECO_METAL_DIR)/final.def \
+  $(FLOW_COMMON) flow/eco_metal_final.tcl
+	$(ECO_METAL_ENV) $(PNR) flow/eco_metal_final.tcl 2>&1 | tee $(ECO_METAL_DIR)/eco_metal_final.log > /dev/null
+	@grep -h '^eco_metal_final:' $(ECO_METAL_DIR)/eco_metal_final.log
 
 $(ECO_METAL_DIR)/final.gds: $(ECO_METAL_DIR)/final.def scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py $< $@
@@ -197,19 +222,25 @@ $(ECO_METAL_DIR)/final.gds: $(ECO_METAL_DIR)/final.def scripts/gds_merge.py
 $(ECO_METAL_DIR)/final.png: $(ECO_METAL_DIR)/final.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --width 800 $< $@
 
-# slack before and after at each corner: the release with its own parasitics, the change extracted
-$(ECO_METAL_DIR)/reports/timing.txt: $(ECO_METAL_DIR)/final.def flow/eco_metal_timing.tcl
+# slack before and after at each corner and each grade's core period, each layout with its own parasitics
+ECO_METAL_TIMING_LOGS = $(foreach corner,$(ECO_METAL_CORNERS),$(foreach period,$(ECO_METAL_PERIODS),\
+  $(foreach label,before after,$(ECO_METAL_DIR)/reports/timing_$(label)_$(corner)_$(period).log)))
+$(ECO_METAL_DIR)/reports/timing.txt: $(ECO_METAL_DIR)/final.spef $(FUNC_SDC) flow/eco_metal_timing.tcl
 	@mkdir -p $(@D)
-	for corner in $(ECO_METAL_CORNERS); do \
-	  $(ECO_METAL_ENV) ECO_TIMING_CORNER=$$corner ECO_TIMING_LABEL=before ECO_TIMING_DEF=$(ECO_DIR)/final.def \
-	    ECO_TIMING_SPEF=$(ECO_DIR)/final.spef $(PNR) flow/eco_metal_timing.tcl > $(@D)/timing_before_$$corner.log 2>&1 \
-	    || { tail -20 $(@D)/timing_before_$$corner.log; exit 1; }; \
-	  $(ECO_METAL_ENV) ECO_TIMING_CORNER=$$corner ECO_TIMING_LABEL=after \
-	    $(PNR) flow/eco_metal_timing.tcl > $(@D)/timing_after_$$corner.log 2>&1 \
-	    || { tail -20 $(@D)/timing_after_$$corner.log; exit 1; }; \
-	done
-	grep -h '^eco_metal_timing:' $(foreach corner,$(ECO_METAL_CORNERS),$(@D)/timing_before_$(corner).log \
-	  $(@D)/timing_after_$(corner).log) | tee $@
+	for corner in $(ECO_METAL_CORNERS); do for period in $(ECO_METAL_PERIODS); do for label in before after; do \
+	  layout=$$(if [ $$label = before ]; then echo $(ECO_DIR); else echo $(ECO_METAL_DIR); fi); \
+	  log=$(@D)/timing_$${label}_$${corner}_$$period.log; \
+	  $(ECO_METAL_ENV) CORE_PERIOD_PS=$$period ECO_TIMING_CORNER=$$corner ECO_TIMING_LABEL=$$label \
+	    ECO_TIMING_DEF=$$layout/final.def ECO_TIMING_SPEF=$$layout/final.spef \
+	    $(PNR) flow/eco_metal_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done; done
+	grep -h '^eco_metal_timing:' $(ECO_METAL_TIMING_LOGS) | tee $@
+
+# each stop of the stage fed a bad input, which it must refuse, beside a good input that it must pass
+ECO_METAL_SELF_TEST_DIR ?= $(BUILD)/checks/eco_metal
+eco-metal-self-test:
+	$(PYTHON) scripts/eco_self_test.py --pnr "$(PNR)" --cases tests/cases/eco_metal --design $(DESIGN_JSON) \
+	  --work $(ECO_METAL_SELF_TEST_DIR)
 
 # scripted repair round on the routed layout, rewriting the final files
 # ECO_SPEF_DIR names the folder of CORNER.spef files that a sign-off run extracted from this same layout.

@@ -5,6 +5,8 @@ A metal-only change rewires a copy of a product's release layout. Every cell kee
 place, so the base layers of the release masks are reused and only metal and via masks are redrawn.
 Logic is added on the spare clusters that the placement step put into every region, and the metal
 revision field INFO[23:16] is changed by moving a bit's net from one tie cell of its pair to the other.
+A base layout of release 1.3 reads REVISION 0x10, the define ``GPM_REVISION`` = 16 of every product's
+design description.
 
 Each change lives in a folder of ``eco/`` and is built by::
 
@@ -12,7 +14,8 @@ Each change lives in a folder of ``eco/`` and is built by::
     make eco-metal ECO=revision_1 PRODUCT=l8
 
 The result goes to ``$(BUILD)/eco_metal/NAME`` (``ECO_METAL_DIR``), and the release layout in
-``$(BUILD)/eco`` is only read. The tools behind each step are listed in ``tools/README.rst``.
+``$(BUILD)/eco`` is only read. ``ECO_CHANGE_DIR`` can name a change folder outside ``eco/`` for a
+trial. The tools behind each step are listed in ``tools/README.rst``.
 
 Contents of a change
 --------------------
@@ -22,6 +25,8 @@ Contents of a change
 
    * - file
      - contents
+   * - ``defines.json``
+     - define overrides, such as ``{"GPM_REVISION": "17"}``, merged into the product's defines
    * - ``rtl.patch``
      - change of the RTL, applied with ``patch -p1`` to a copy of ``rtl/``
    * - ``bench.patch``
@@ -29,7 +34,9 @@ Contents of a change
    * - ``recipe.txt``
      - new logic in terms of existing registers' pins and ports, for a logic change only
    * - ``illite_gpm.toml``, ``illite_gpm_l8.toml``
-     - sign-off configuration of the change on each product that it is built for
+     - sign-off configuration of the change on each product that it is built for, at 709 ps
+   * - ``illite_gpm_1500.toml``
+     - sign-off configuration of a 16-lane change at the 1.5 GHz grade (667 ps)
    * - ``README.rst``
      - what the change does, why, and its results
 
@@ -37,9 +44,16 @@ Steps
 -----
 
 The stage copies ``rtl/`` and ``tb/`` into ``src/`` of the output folder and applies the patches. A
-design description (``design.json``) is written for the copy, with the product's defines and every
-RTL and bench file taken from the copy, so that the sign-off bench runs the patched bench on the
-patched RTL. The copy is synthesized with the project's synthesis script into ``synth/``.
+design description (``design.json``) is written for the copy, with every RTL and bench file taken
+from the copy and the change's overrides merged into the product's defines, so that the sign-off
+bench runs the patched bench on the patched RTL with the new defines. An override may only name a
+define that the product's description sets. For the 16-lane product the same copy is also described
+at the 1.5 GHz grade (``illite_gpm_1500.json``, from ``designs/illite_gpm_1500.json``). The stage
+stops when the change leaves both the RTL and the defines as they are. The copy is synthesized with
+the project's synthesis script and the defines of its own description into ``synth/``.
+
+A revision needs only an override of ``GPM_REVISION``, because the RTL and the bench both read
+REVISION from that define. No patch is needed.
 
 The mapper (``scripts/eco_map.py``) reads the release DEF and the new netlist, and writes the
 edits as pin moves between nets:
@@ -62,6 +76,9 @@ edits as pin moves between nets:
 * Gates whose output loses its last load are disconnected and stay placed, with every pin left open.
   Nets left without pins are removed.
 
+The mapper stops when the new netlist needs no edit of the layout, as for an override that gives the
+revision the layout already reads.
+
 The edit session (``flow/eco_metal.tcl``) applies the edits to the release DEF and removes the wires
 of the touched nets. It stops if the cell count changes.
 
@@ -71,12 +88,20 @@ made special, and each such net with wire within 10 um of a touched net's cells 
 as special wiring, which the router must go around. A held net keeps all of its shapes, because a via
 cut off from its wire breaks the minimum area rule. Router violations on touched nets stop the stage.
 ``scripts/eco_splice.py`` then copies only the touched nets' wiring into the patched DEF, after
-checking that their pins agree.
+checking that their pins agree. It stops when the patched DEF's cells differ from the release
+layout's in count, name, master or place.
 
-The GDS is merged from the final DEF by ``scripts/gds_merge.py``, and the picture is drawn by
+A last session (``flow/eco_metal_final.tcl``) reads the final DEF and writes the database, the netlist
+and the parasitics of the changed layout. Its extraction stops on an open or a short. The GDS is
+merged from the final DEF by ``scripts/gds_merge.py``, and the picture is drawn by
 ``scripts/layout_picture.py``. ``reports/timing.txt`` gives the worst setup and hold slack at SS and
-FF before and after the change, and the worst paths through the touched nets. The release layout is
-timed with its own parasitics and the changed one with a fresh extraction.
+FF before and after the change at every grade's core period (709 and 667 ps for the 16-lane
+product, 709 ps for the derivative), and the worst paths through the touched nets. The release
+layout is timed with its own parasitics and the changed one with the extraction of the last session.
+
+The stage ends with the hand-off views of the changed layout under the product's cell name, written
+and read back by ``make views`` with ``LAYOUT_DIR`` set to the output folder and ``VIEWS_DIR`` to its
+``views/`` (see ``tests/README.rst``, section Hand-off views).
 
 Outputs
 -------
@@ -86,16 +111,18 @@ Outputs
 
    * - file in ``ECO_METAL_DIR``
      - contents
-   * - ``src/``, ``design.json``
-     - patched sources and their design description
+   * - ``src/``, ``design.json``, ``illite_gpm_1500.json``
+     - patched sources and their design descriptions, at 709 ps and, for 16 lanes, at 667 ps
    * - ``synth/illite_gpm.v``
      - netlist of the patched RTL, the equivalence reference of sign-off
    * - ``mapping.txt``, ``edits.txt``, ``touched_nets.txt``
      - spares used, revision bits moved, freed gates and the nets routed again
-   * - ``final.def``, ``final.v``, ``final.gds``, ``final.png``
+   * - ``final.def``, ``final.odb``, ``final.v``, ``final.spef``, ``final.gds``, ``final.png``
      - the changed layout
    * - ``reports/timing.txt``
-     - slack before and after
+     - slack before and after, at each corner and core period
+   * - ``views/``
+     - hand-off views of the changed layout and their read-back (``views/views_check.txt``)
 
 Recipe
 ------
@@ -140,13 +167,42 @@ layout with the netlist synthesized from the patched RTL.
 Sign-off
 --------
 
-A change's configuration includes the product's locked limits, feed points and common file as the
-release configuration does. ``design`` names the generated design description, and ``[files]`` the
-new netlist, DEF and GDS. Paths go through the variable ``eco_dir``, which can be pointed at another
-output folder (``-D eco_dir=FOLDER``). ``[frozen]`` starts at the release DEF and keeps base layers,
-ports, pins, pin order and outline. Goals allow no added, removed, moved or resized cell, and at most
-the nets that the change needs::
+A change's configuration includes the product's locked limits, feed points, common file and modes as
+the release configuration does, ``signoff/modes_709.toml`` for ``illite_gpm.toml`` and
+``illite_gpm_l8.toml``. ``illite_gpm_1500.toml`` includes the 1.5 GHz grade's limits and
+``signoff/modes_667.toml``, with the same ``[frozen]`` table and goals. ``design`` names the
+generated design description of the grade, and ``[files]`` the new netlist, DEF and GDS. Paths go
+through the variable ``eco_dir``, which can be pointed at another output folder
+(``-D eco_dir=FOLDER``). ``[frozen]`` starts at the release DEF and keeps base layers, ports, pins,
+pin order and outline. Goals allow no added, removed, moved or resized cell, and at most the nets
+that the change needs::
 
     signoff run eco/revision_1/illite_gpm.toml --only lock,design,bench,equiv,frozen,goals
+    signoff run eco/revision_1/illite_gpm_1500.toml --only lock,design,bench,equiv,frozen,goals
 
 The limits' goals on bench rates and die area need the bench and placement groups in the same run.
+
+Self-test
+---------
+
+``make eco-metal-self-test`` runs each stop of the stage through its own script on the small inputs
+of ``tests/cases/eco_metal/`` and passes only when every bad input is refused with the stop's own
+message and every good one passes. The router's stop is given a report on its own
+(``ECO_METAL_CHECK_REPORT``), without a routing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stop
+     - bad inputs
+     - good input
+   * - router violations on touched nets (``flow/eco_metal_route.tcl``)
+     - a report with a short on a touched net whose name holds a bus bit, and a missing report
+     - a report with violations between held wires only
+   * - changed cells (``scripts/eco_splice.py``)
+     - a patched DEF with one cell added, one removed, one moved and one resized
+     - the patched DEF with the release layout's cells
+   * - define overrides (``scripts/eco_design.py``)
+     - overrides equal to the product's defines with the RTL unpatched, and an override of a define
+       that the product does not set
+     - ``GPM_REVISION`` one above the product's

@@ -90,4 +90,3 @@ if {[llength [$block getInsts]] != $cell_count} {
 puts "eco_metal: $edit_count edits, [llength $touched] nets to route, $cell_count cells"
 
 write_def $eco_dir/patched.def
-write_verilog $eco_dir/final.v

@@ -7,18 +7,56 @@ source flow/common.tcl
 set eco_dir [setting ECO_METAL_DIR build/eco_metal]
 set hold_margin [setting ECO_METAL_HOLD_MARGIN 10.0]
 
-read_physical_libraries
-read_def $eco_dir/patched.def
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {round($hold_margin * $dbu)}]
-
 set handle [open $eco_dir/touched_nets.txt]
 set touched {}
 foreach net_name [split [string trim [read $handle]] \n] {
   dict set touched $net_name 1
 }
 close $handle
+
+# violations on touched nets stop the stage, and the others lie between held wires of the release layout
+proc stop_on_violations {report touched} {
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+
+  # the report may write a bus bit with or without its escapes
+  set names {}
+  foreach net_name [dict keys $touched] {
+    dict set names [string map {\\ ""} $net_name] 1
+  }
+  set marks {}
+  foreach line $lines {
+    if {[string match "violation type:*" $line]} {
+      lappend marks 0
+    } elseif {[llength $marks] && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.*)$} $source -> net_name] && [dict exists $names [string map {\\ ""} $net_name]]} {
+          lset marks end 1
+        }
+      }
+    }
+  }
+  set own [llength [lsearch -all -exact $marks 1]]
+  set held [expr {[llength $marks] - $own}]
+  puts "eco_metal_route: $own router violations on touched nets, $held between held wires"
+  if {$own > 0} {
+    error "eco_metal_route: $own router violations on touched nets"
+  }
+}
+
+# a given report is only judged, so that the stop can be shown failing without a routing run
+set check_report [setting ECO_METAL_CHECK_REPORT ""]
+if {$check_report ne ""} {
+  stop_on_violations $check_report $touched
+  exit
+}
+
+read_physical_libraries
+read_def $eco_dir/patched.def
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($hold_margin * $dbu)}]
 
 # windows: each touched net's pins, widened by the margin
 # A held net keeps all its shapes, because a via cut off from its wire breaks the minimum area rule.
@@ -109,28 +147,6 @@ global_route -congestion_report_file $eco_dir/reports/congestion.rpt
 detailed_route -output_drc $eco_dir/reports/drc.rpt -droute_end_iter $route(end_iteration) \
   -or_seed $route(seed) -no_timing -verbose 1
 
-# violations on the touched nets fail; others lie between held wires and are the release layout's own
-set handle [open $eco_dir/reports/drc.rpt]
-set report [read $handle]
-close $handle
-set own 0
-set held 0
-foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
-  set mine 0
-  foreach source $sources {
-    if {[regexp {^net:(.*)$} $source -> net_name] && [dict exists $touched $net_name]} {
-      set mine 1
-    }
-  }
-  if {$mine} {
-    incr own
-  } else {
-    incr held
-  }
-}
-puts "eco_metal_route: $own router violations on touched nets, $held between held wires"
-if {$own > 0} {
-  error "eco_metal_route: $own router violations on touched nets"
-}
+stop_on_violations $eco_dir/reports/drc.rpt $touched
 
 write_def $eco_dir/scratch.def

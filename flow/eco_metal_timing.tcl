@@ -1,9 +1,9 @@
 source flow/common.tcl
 
-# slack of a layout at one corner, the release with its own parasitics or the change extracted afresh
+# slack of a layout at one corner and one core period, the release and the change each with its own parasitics
 set eco_dir [setting ECO_METAL_DIR build/eco_metal]
 set layout_def [setting ECO_TIMING_DEF $eco_dir/final.def]
-set spef [setting ECO_TIMING_SPEF ""]
+set spef [setting ECO_TIMING_SPEF $eco_dir/final.spef]
 set label [setting ECO_TIMING_LABEL after]
 set timing_corner [setting ECO_TIMING_CORNER SS]
 set ::clock_tree_built 1
@@ -13,11 +13,7 @@ read_physical_libraries
 read_def $layout_def
 setup_timing
 set_propagated_clock [all_clocks]
-if {$spef eq ""} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-  read_spef $spef
-}
+read_spef $spef
 
 # paths through the touched nets that the layout holds
 set handle [open $eco_dir/touched_nets.txt]
@@ -39,8 +35,9 @@ proc worst {kind nets} {
   return [format "%.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
-puts [format "eco_metal_timing: %s %s worst setup %.1f ps, worst hold %.1f ps" $label $timing_corner \
-  [worst_slack -max] [worst_slack -min]]
+set core_period [get_property [get_clocks core_clk] period]
+set prefix [format "eco_metal_timing: %s %s %.0f ps" $label $timing_corner $core_period]
+puts [format "%s worst setup %.1f ps, worst hold %.1f ps" $prefix [worst_slack -max] [worst_slack -min]]
 if {[llength $through]} {
-  puts "eco_metal_timing: $label $timing_corner through the touched nets: setup [worst max $through], hold [worst min $through]"
+  puts "$prefix through the touched nets: setup [worst max $through], hold [worst min $through]"
 }

@@ -12,11 +12,17 @@ set reports_dir $views_dir/reports
 set cell [setting CELL $design]
 set spef $views_dir/${cell}_$view_corner.spef
 
+# A further speed grade is a functional mode named by its core period (func_667). Its session writes only
+# that grade's constraints, on the parasitics of the functional session.
 set model_sdc $reports_dir/${cell}_model_${view_corner}.sdc
-switch $view_mode {
-  func { set mode_sdc $func_sdc }
-  shift { set mode_sdc constraints/shift.sdc }
-  model { set mode_sdc $model_sdc }
+switch -regexp -matchvar grade -- $view_mode {
+  {^func$} { set mode_sdc $func_sdc }
+  {^func_([0-9]+)$} {
+    set mode_sdc $func_sdc
+    set ::env(CORE_PERIOD_PS) [lindex $grade 1]
+  }
+  {^shift$} { set mode_sdc constraints/shift.sdc }
+  {^model$} { set mode_sdc $model_sdc }
   default { error "unknown VIEW_MODE $view_mode" }
 }
 
@@ -147,9 +153,42 @@ proc resolved_text {source_file arrivals credits corner mode} {
     "# Every port delay counts from the ideal clock edge. It holds the clock arrival at the register" \
     "# nearest the mean arrival at this corner (late for input -max and output -min, early for the" \
     "# others) and the clock reconvergence credit of that port's own worst path, both in ps."]
+  set header [llength $text]
   set number 0
+  set skipped 0
+  set values {}
+  set resolved {}
   foreach line $lines {
     incr number
+
+    # A variable set from the environment (the core period) is written as its number wherever it is
+    # read, and a test of the environment is left out, so that the delivered file stands alone.
+    if {$skipped > 0} {
+      incr skipped [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      continue
+    }
+    if {[regexp {^if\s.*::env\(} $line]} {
+      set skipped [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      while {[llength $text] > $header && [string match "#*" [lindex $text end]]} {
+        set text [lrange $text 0 end-1]
+      }
+      continue
+    }
+    if {[regexp {^set (\w+) \$::env\((\w+)\)\s*$} $line -> variable name]} {
+      if {![info exists ::env($name)]} {
+        error "$source_file: $name is not set in the environment"
+      }
+      dict set values $variable $::env($name)
+      lappend resolved "$name $::env($name)"
+      continue
+    }
+    dict for {variable value} $values {
+      regsub -all "\\\$$variable\\M" $line $value line
+    }
+    if {[string first ::env( $line] >= 0} {
+      error "$source_file: unresolved line: $line"
+    }
+
     if {[regexp {^set \w+ \[at_mean_arrival \w+\]} $line]} continue
     if {[regexp {^source\s} $line]} {
       lappend text "set_propagated_clock \[all_clocks\]"
@@ -159,7 +198,9 @@ proc resolved_text {source_file arrivals credits corner mode} {
       error "$source_file: unresolved line: $line"
     }
     if {![dict exists $budgets $number]} {
-      lappend text $line
+      if {$line ne "" || [lindex $text end] ne ""} {
+        lappend text $line
+      }
       continue
     }
     dict with budgets $number {
@@ -182,6 +223,9 @@ proc resolved_text {source_file arrivals credits corner mode} {
         lappend text "set_${kind}_delay -clock $clock -$side $delay$option $target"
       }
     }
+  }
+  if {[llength $resolved]} {
+    set text [linsert $text $header "# Taken from the environment when resolved: [join $resolved {, }]."]
   }
   return [join $text \n]\n
 }

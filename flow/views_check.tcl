@@ -104,14 +104,19 @@ switch $view_check {
     close $annotation
     close $handle
 
-    # constraints as delivered, every port timed
-    foreach mode {func shift} {
+    # constraints as delivered, every port timed, with each mode's clock periods
+    foreach mode [setting VIEW_MODES "func shift"] {
       set sdc [setting VIEW_SDC_[string toupper $mode] $views_dir/${cell}_${mode}_$view_corner.sdc]
       if {$mode ne "func"} {
         set_mode $mode
         define_scene $mode -mode $mode -liberty $libraries -spef extracted
       }
       read_sdc $sdc
+      set handle [open_report clocks_${mode}_$view_corner]
+      foreach clock [all_clocks] {
+        puts $handle "[get_full_name $clock] [get_property $clock period]"
+      }
+      close $handle
       set ports [lsort -dictionary [lmap port [concat [all_inputs -no_clocks] [all_outputs]] { get_full_name $port }]]
       set handle [open_report slack_${mode}_$view_corner]
       foreach port $ports {

@@ -99,6 +99,14 @@ ci:
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS ?= 2
+
+# core periods of the product's speed grades, in ps
+# The first grade's functional constraints keep the plain name (illite_gpm_func_SS.sdc), and those of each
+# further grade carry its period (illite_gpm_func_667_SS.sdc). The timing models are written at the first.
+VIEW_PERIODS_16 := 709 667
+VIEW_PERIODS_l8 := 709
+VIEW_PERIODS ?= $(VIEW_PERIODS_$(PRODUCT))
+VIEW_GRADE_MODES := $(addprefix func_,$(wordlist 2,$(words $(VIEW_PERIODS)),$(VIEW_PERIODS)))
 VIEW_LAYOUT := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.gds final.v)
 VIEW_LAYOUT_STAMP := $(VIEWS_DIR)/reports/layout.sha
 VIEW_INPUTS := $(VIEW_LAYOUT_STAMP) flow/views.tcl flow/common.tcl flow/settings.tcl \
@@ -114,15 +122,15 @@ $(VIEW_LAYOUT_STAMP): FORCE
 views: $(VIEW_CHECKED)
 	$(PYTHON) scripts/cell_report.py $(LAYOUT_DIR)/final.def --out $(VIEWS_DIR)/cell_report.rst --lib-dir $(LIB_DIR)
 
-# the functional session of a corner extracts the parasitics that the other two read, and writes the
+# the functional session of a corner extracts the parasitics that the other sessions read, and writes the
 # constraints that the model session times the block with
 # Every view carries the product's cell name, while the layout keeps the design's.
 $(VIEWS_DIR)/$(CELL)_%.lib: $(VIEW_INPUTS)
 	@mkdir -p $(VIEWS_DIR)/reports
-	for mode in func shift model; do \
+	for mode in func shift model $(VIEW_GRADE_MODES); do \
 	  log=$(VIEWS_DIR)/reports/views_$${mode}_$*.log; \
 	  PNR_DIR=$(LAYOUT_DIR) CELL=$(CELL) VIEW_CORNER=$* VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
-	    THREADS=$(VIEW_THREADS) PYTHON_EXE="$(PYTHON_EXE)" \
+	    CORE_PERIOD_PS=$(firstword $(VIEW_PERIODS)) THREADS=$(VIEW_THREADS) PYTHON_EXE="$(PYTHON_EXE)" \
 	    $(PNR) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
 
@@ -131,14 +139,14 @@ $(VIEW_CHECKED): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(CELL)_$(corner)
   flow/views_check.tcl scripts/check_views.py
 	THREADS=$(VIEW_THREADS) $(PYTHON) scripts/check_views.py --cell $(CELL) --views $(VIEWS_DIR) \
 	  --def $(LAYOUT_DIR)/final.def --gds $(LAYOUT_DIR)/final.gds --netlist $(LAYOUT_DIR)/final.v --pnr "$(PNR)" \
-	  --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS)
+	  --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS) --periods $(VIEW_PERIODS)
 	@touch $@
 
 # each check shown failing on a bad input
 views-self-test: $(VIEW_CHECKED)
 	THREADS=$(VIEW_THREADS) $(PYTHON) scripts/check_views.py --self-test --cell $(CELL) --views $(VIEWS_DIR) \
 	  --def $(LAYOUT_DIR)/final.def --gds $(LAYOUT_DIR)/final.gds --pnr "$(PNR)" \
-	  --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS)
+	  --klayout-python "$(PYTHON_EXE)" --corners $(VIEW_CORNERS) --periods $(VIEW_PERIODS)
 	$(PYTHON) scripts/cell_report.py --self-test --lib-dir $(LIB_DIR)
 
 # worst paths by class and the SRAM timing of a whole sign-off run, setup at SS and hold at FF

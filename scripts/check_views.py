@@ -24,6 +24,7 @@ PRODUCT_CELLS = ("illite_gpm", "illite_gpm_l8")
 VIEW_SUFFIXES = (".gds", ".lef", ".v", ".lib", ".spef", ".sdc")
 UNPARSED_CASE = "tests/cases/views_budget_unparsed.sdc"
 HELPER_WORDS = re.compile(r"^[ \t]*source\b|at_mean_arrival|mean_clock_arrival|/opt/signoff", re.M)
+ENVIRONMENT_WORDS = re.compile(r"\benv\(")
 
 
 class Result:
@@ -247,17 +248,22 @@ def check_liberty_name(text, cell, corner, result):
         result.fail(f"cells {cells}, expected only {cell}")
 
 
-def view_names(cell, corners):
+def view_modes(periods):
+    """Constraint modes: the first grade's functional mode and shift, then func_PERIOD for each further grade."""
+    return MODES + [f"func_{period}" for period in periods[1:]]
+
+
+def view_names(cell, corners, modes=MODES):
     names = {f"{cell}.gds", f"{cell}.lef", f"{cell}.v"}
     for corner in corners:
         names |= {f"{cell}_{corner}.lib", f"{cell}_{corner}.spef"}
-        names |= {f"{cell}_{mode}_{corner}.sdc" for mode in MODES}
+        names |= {f"{cell}_{mode}_{corner}.sdc" for mode in modes}
     return names
 
 
-def check_folder_names(views, cell, corners, result):
+def check_folder_names(views, cell, corners, result, modes=MODES):
     """Every view of the folder present, and none under another name."""
-    expected = view_names(cell, corners)
+    expected = view_names(cell, corners, modes)
     found = {path.name for path in Path(views).iterdir() if path.suffix in VIEW_SUFFIXES}
     if expected - found:
         result.fail(f"missing views: {' '.join(sorted(expected - found)[:6])}")
@@ -421,6 +427,9 @@ def check_sdc(sdc, own_file, readback_file, result, table=None):
     for match in HELPER_WORDS.finditer(text):
         line = text[text.rfind("\n", 0, match.start()) + 1:text.find("\n", match.start())]
         result.fail(f"{sdc} still depends on the helper: {line.strip()}")
+    for match in ENVIRONMENT_WORDS.finditer(text):
+        line = text[text.rfind("\n", 0, match.start()) + 1:text.find("\n", match.start())]
+        result.fail(f"{sdc} reads the environment: {line.strip()}")
     for match in DELAY_LINE.finditer(text):
         if not re.match(r"^set_\w+_delay -clock \w+ -(max|min) -?[\d.]+ ", match.group(0)):
             result.fail(f"port delay without a clock and a number: {match.group(0)}")
@@ -471,6 +480,28 @@ def check_sdc(sdc, own_file, readback_file, result, table=None):
         for (group, side), entry in sorted(groups.items()):
             amount, port = entry["pessimism"]
             table.append((group, side, entry["ports"], amount, port))
+
+
+def check_core_period(clocks_file, period, result):
+    """The core clock period that the read-back took from a functional mode's constraints."""
+    periods = {}
+    if Path(clocks_file).is_file():
+        for line in open(clocks_file):
+            fields = line.split()
+            if len(fields) == 2:
+                periods[fields[0]] = fields[1]
+    if "core_clk" not in periods:
+        result.fail(f"no core_clk period in {clocks_file}")
+        return
+    try:
+        found = float(periods["core_clk"])
+    except ValueError:
+        result.fail(f"{clocks_file}: unparsed period {periods['core_clk']}")
+        return
+    if abs(found - period) > 1e-3:
+        result.fail(f"core_clk period {found:g} ps, the grade's is {period:g} ps")
+    else:
+        result.note(f"core_clk period {found:g} ps")
 
 
 # Liberty
@@ -1054,8 +1085,9 @@ def check_all(args):
     report = ["Liberty model arcs against the flat timing of the block", ""]
     pessimism = ["Largest pessimism of the delivered constraints against the block's own, by budget line (ps)", ""]
 
+    modes = view_modes(args.periods)
     result = Result("names")
-    check_folder_names(views, cell, args.corners, result)
+    check_folder_names(views, cell, args.corners, result, modes)
     if layout["design"] != cell:
         result.note(f"the layout's design {layout['design']} is handed off as {cell}")
     results.append(result)
@@ -1066,7 +1098,8 @@ def check_all(args):
 
     netlist = views / f"{cell}.v"
     netlist_text = netlist.read_text() if netlist.is_file() else ""
-    design_ok = {corner: run_session(args.pnr, "design", corner, reports, views, {"CELL": cell})
+    design_ok = {corner: run_session(args.pnr, "design", corner, reports, views,
+                                     {"CELL": cell, "VIEW_MODES": " ".join(modes)})
                  for corner in args.corners}
     facts = {}
     for corner in args.corners:
@@ -1105,11 +1138,14 @@ def check_all(args):
         check_spef(facts[corner], result)
         results.append(result)
 
-        for mode in MODES:
+        for mode in modes:
             result = session_result(f"sdc {mode} {corner}", design_ok[corner], log)
             table = []
             sdc = views / f"{cell}_{mode}_{corner}.sdc"
             check_sdc_name(sdc, sdc.read_text() if sdc.is_file() else "", cell, mode, corner, result)
+            if mode.startswith("func"):
+                period = float(mode[5:]) if mode != "func" else args.periods[0]
+                check_core_period(reports / f"readback_clocks_{mode}_{corner}.txt", period, result)
             check_sdc(sdc, reports / f"slack_{mode}_{corner}_own.txt",
                       reports / f"readback_slack_{mode}_{corner}.txt", result, table)
             results.append(result)
@@ -1533,6 +1569,22 @@ def self_test(args):
               result)
     expect_failure("sdc that sources the helper", result)
 
+    # a functional file that still reads the core period from the environment, and one read back at another period
+    env_sdc = scratch / "environment.sdc"
+    env_sdc.write_text(sdc_text + "set core_period $::env(CORE_PERIOD_PS)\n")
+    result = Result("sdc")
+    check_sdc(env_sdc, reports / f"slack_func_{corner}_own.txt", reports / f"readback_slack_func_{corner}.txt",
+              result)
+    expect_failure("sdc that reads the core period from the environment", result)
+
+    clocks_text = (reports / f"readback_clocks_func_{corner}.txt").read_text()
+    other = next(period for period in args.periods[1:] + [args.periods[0] - 42] if period != args.periods[0])
+    bad_clocks = scratch / "clocks.txt"
+    bad_clocks.write_text(re.sub(r"^core_clk \S+$", f"core_clk {other}", clocks_text, flags=re.M))
+    result = Result("sdc")
+    check_core_period(bad_clocks, args.periods[0], result)
+    expect_failure(f"functional constraints read back at {other} ps for the {args.periods[0]} ps grade", result)
+
     # the writer's budget parser, on a line that it can't resolve and on the shift mode's two-clock input
     log = bad_reports / "parse_unparsed.log"
     result = session_result("budget parser", run_parser(args.pnr, UNPARSED_CASE, log), log)
@@ -1567,6 +1619,8 @@ def main():
     parser.add_argument("--pnr", required=True, help="command that runs a layout script")
     parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE", ""))
     parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--periods", nargs="+", type=int, default=[709],
+                        help="core periods of the product's grades in ps, the plain functional mode's first")
     parser.add_argument("--self-test", action="store_true", help="show each check failing on a bad input")
     args = parser.parse_args()
     passed = self_test(args) if args.self_test else check_all(args)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Splice the wiring of the touched nets, routed in a scratch session, into the patched DEF."""
+"""Splice the wiring of the touched nets, routed in a scratch session, into the patched DEF, whose cells must be
+those of the release layout."""
 
 import argparse
 import re
@@ -7,6 +8,7 @@ import sys
 from pathlib import Path
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 
 
 def net_entries(path, wanted):
@@ -34,6 +36,47 @@ def net_entries(path, wanted):
     return entries
 
 
+def components(path):
+    """Master and placement of every cell in the COMPONENTS section."""
+    cells = {}
+    inside = False
+    entry = []
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                return cells
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                entry = []
+            entry.append(stripped)
+            if stripped.endswith(";"):
+                words = " ".join(entry).split()
+                place = PLACEMENT.search(" ".join(entry))
+                cells[words[1]] = (words[2], place.groups() if place else None)
+    raise ValueError(f"{path} has no complete COMPONENTS section")
+
+
+def changed_cells(release, patched):
+    """Error lines for cells that the patched layout adds, drops, resizes or moves."""
+    errors = []
+    if len(patched) != len(release):
+        errors.append(f"cell count changed from {len(release)} to {len(patched)}")
+    added = sorted(set(patched) - set(release))
+    removed = sorted(set(release) - set(patched))
+    if added:
+        errors.append(f"{len(added)} cells added: {' '.join(added[:10])}")
+    if removed:
+        errors.append(f"{len(removed)} cells removed: {' '.join(removed[:10])}")
+    for kind, index in (("resized", 0), ("moved", 1)):
+        names = sorted(name for name in set(patched) & set(release) if patched[name][index] != release[name][index])
+        if names:
+            errors.append(f"{len(names)} cells {kind}: {' '.join(names[:10])}")
+    return errors
+
+
 def connections(lines):
     head = " ".join(line.strip() for line in lines).split(" + ", 1)[0]
     return sorted(CONNECTION.findall(head[2:].split(None, 1)[1] if len(head.split()) > 2 else ""))
@@ -45,7 +88,17 @@ def main():
     parser.add_argument("scratch_def")
     parser.add_argument("touched_nets")
     parser.add_argument("output_def")
+    parser.add_argument("--release", required=True, help="the release layout, whose cells the change keeps")
     args = parser.parse_args()
+
+    try:
+        errors = changed_cells(components(args.release), components(args.patched_def))
+    except (OSError, ValueError) as error:
+        errors = [str(error)]
+    if errors:
+        for line in errors:
+            print(f"eco_splice: error: {line}", file=sys.stderr)
+        return 1
 
     touched = set(Path(args.touched_nets).read_text().split())
     routed = net_entries(args.scratch_def, touched)

@@ -67,6 +67,13 @@ ENABLE surviving a core reset:
 On the unpatched RTL the patched bench fails the resets run with 65 errors, all of them CTRL reads of
 1 where 0 is expected. On the patched RTL all eleven runs pass.
 
+Sign-off
+--------
+
+``illite_gpm.toml`` and ``illite_gpm_l8.toml`` judge the change on each product at 709 ps, and
+``illite_gpm_1500.toml`` judges the 16-lane change at the 1.5 GHz grade (667 ps), with the same
+frozen table and goals.
+
 Results
 -------
 

@@ -1,0 +1,3 @@
+{
+ "GPM_REVISION": "17"
+}
