@@ -240,3 +240,15 @@ $(FORMAL_LANE_DIR)/%/result.txt: $(FORMAL_LANE_INPUTS)
 	FORMAL_LANES=$(FORMAL_LANE_COUNT) formal/check_lane_mutant.sh $(FORMAL_LANE_DIR)/$* $(FORMAL_LANE_RUN_$*) \
 	  > $(FORMAL_LANE_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(FORMAL_LANE_DIR)/$*.log; exit 1; }
+
+# the rank's compare-exchange proved equal to the plain compare and swap at every group size, and a copy
+# with a broken prefix shown to fail
+.PHONY: prove-compare prove-compare-self-test
+prove-compare:
+	formal/prove_compare_exchange.sh $(FORMAL_DIR)/compare_exchange
+
+prove-compare-self-test:
+	@mkdir -p $(FORMAL_DIR)
+	sed 's/(equal\[g-span\] & less\[g\])/less[g]/' rtl/gpm_compare_exchange.sv > $(FORMAL_DIR)/compare_exchange_broken.sv
+	! cmp -s rtl/gpm_compare_exchange.sv $(FORMAL_DIR)/compare_exchange_broken.sv
+	! formal/prove_compare_exchange.sh $(FORMAL_DIR)/compare_exchange_broken $(FORMAL_DIR)/compare_exchange_broken.sv

@@ -53,7 +53,18 @@ module gpm_merge_keep32 #(
 
     for (genvar i = 0; i < 32; i++) begin : g_channel
       if (k == 0) begin : g_keep
-        assign keys_out[i] = (in_key[31-i] < keys_in[i]) ? in_key[31-i] : keys_in[i];
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [KEY_WIDTH-1:0] dropped;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        gpm_compare_exchange #(
+          .WIDTH (KEY_WIDTH)
+        ) u_keep (
+          .a    (keys_in[i]),
+          .b    (in_key[31-i]),
+          .low  (keys_out[i]),
+          .high (dropped)
+        );
       end else if ((i & (32 >> k)) == 0) begin : g_exchange
         gpm_compare_exchange #(
           .WIDTH (KEY_WIDTH)
