@@ -19,7 +19,8 @@ module gpm_desc_queue (
     .WIDTH           (18),
     .DEPTH           (8),
     .IN_READY_ASYNC  (1'b1),
-    .OUT_VALID_ASYNC (1'b0)
+    .OUT_VALID_ASYNC (1'b0),
+    .IN_REGISTER     (1'b1)
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -2,7 +2,8 @@ module gpm_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 8,
   parameter bit IN_READY_ASYNC = 1'b1,
-  parameter bit OUT_VALID_ASYNC = 1'b0
+  parameter bit OUT_VALID_ASYNC = 1'b0,
+  parameter bit IN_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -27,9 +28,36 @@ module gpm_fifo #(
   logic                 pop;
   logic                 ready_next;
   logic                 valid_next;
+  logic [WIDTH-1:0]     write_data;
 
-  assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
+
+  // With IN_REGISTER the input pins load only a register, and the entry is written from it one edge
+  // later. in_ready can't see whether the cycle brings a transfer, so it counts one whenever it is high.
+  if (IN_REGISTER) begin : g_in_register
+    logic             held_valid;
+    logic [WIDTH-1:0] held_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid <= 1'b0;
+      end else begin
+        held_valid <= in_valid & in_ready;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      held_data <= in_data;
+    end
+
+    assign push = held_valid;
+    assign write_data = held_data;
+    assign ready_next = (COUNT_W+1)'(count_next) + (COUNT_W+1)'(in_ready) < (COUNT_W+1)'(DEPTH);
+  end else begin : g_in_direct
+    assign push = in_valid & in_ready;
+    assign write_data = in_data;
+    assign ready_next = count_next != COUNT_W'(DEPTH);
+  end
 
   always_comb begin
     count_next = count;
@@ -40,7 +68,6 @@ module gpm_fifo #(
     end
   end
 
-  assign ready_next = count_next != COUNT_W'(DEPTH);
   assign valid_next = count_next != '0;
 
   // pointers
@@ -63,7 +90,7 @@ module gpm_fifo #(
   // storage
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer] <= in_data;
+      entries[write_pointer] <= write_data;
     end
   end
 
@@ -119,6 +146,7 @@ module gpm_fifo #(
 
   count_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) count <= COUNT_W'(DEPTH));
   ready_only_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !in_ready || (count != COUNT_W'(DEPTH)));
+  push_only_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !push || pop || (count != COUNT_W'(DEPTH)));
   valid_only_with_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !out_valid || (count != '0));
 
 endmodule
