@@ -9,7 +9,8 @@ module gpm_result_queue #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             removed
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -18,18 +19,20 @@ module gpm_result_queue #(
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
   logic [COUNT_BITS-1:0] write_slot;
-  logic                  pop;
+  logic                  shown;
 
-  assign pop        = out_valid & out_ready;
-  assign write_slot = count - COUNT_BITS'(pop);
-  assign count_next = count + COUNT_BITS'(in_valid) - COUNT_BITS'(pop);
+  // out_ready loads only the out_valid flop. A transfer drops out_valid for one cycle, and the
+  // transferred entry leaves the queue at the edge after it.
+  assign removed    = shown & ~out_valid;
+  assign write_slot = count - COUNT_BITS'(removed);
+  assign count_next = count + COUNT_BITS'(in_valid) - COUNT_BITS'(removed);
 
   // entry 0 is the head, so out_data comes straight from a register
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (in_valid && write_slot == COUNT_BITS'(i)) begin
         entry[i] <= in_data;
-      end else if (pop && i < DEPTH - 1) begin
+      end else if (removed && i < DEPTH - 1) begin
         entry[i] <= entry[(i + 1) % DEPTH];
       end
     end
@@ -38,8 +41,10 @@ module gpm_result_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      shown <= 1'b0;
     end else begin
       count <= count_next;
+      shown <= out_valid;
     end
   end
 
@@ -49,6 +54,8 @@ module gpm_result_queue #(
       out_valid <= 1'b0;
     end else if (!rst_n) begin
       out_valid <= 1'b0;
+    end else if (out_valid) begin
+      out_valid <= ~out_ready;
     end else begin
       out_valid <= count_next != '0;
     end
@@ -65,10 +72,13 @@ module gpm_result_queue #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !in_valid || pop || count != COUNT_BITS'(DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !in_valid || removed || count != COUNT_BITS'(DEPTH))
     else $error("result queue: push into a full queue");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) out_valid == (count != '0))
-    else $error("result queue: out_valid disagrees with the entry count");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) !out_valid || count != '0)
+    else $error("result queue: out_valid with no entry");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || checks_on !== 1'b1) out_valid || removed || count == '0)
+    else $error("result queue: entries waiting with out_valid low");
 
 endmodule

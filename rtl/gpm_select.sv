@@ -28,7 +28,7 @@ module gpm_select (
   logic [8:0]            head_tag;
   logic                  head_error;
   logic [15:0]           result;
-  logic                  split_pop;
+  logic                  split_removed;
   logic [2:0]            committed;
 
   // CU info, oldest in entry 0
@@ -71,17 +71,16 @@ module gpm_select (
     .in_data   (result),
     .out_valid (split_valid),
     .out_ready (split_ready),
-    .out_data  (split_data)
+    .out_data  (split_data),
+    .removed   (split_removed)
   );
 
-  // CUs in flight plus results waiting
-  assign split_pop = split_valid & split_ready;
-
+  // CUs in flight plus results waiting, a result counted until the edge after its transfer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       committed <= '0;
     end else begin
-      committed <= committed + 3'(cu_start) - 3'(split_pop);
+      committed <= committed + 3'(cu_start) - 3'(split_removed);
     end
   end
 
