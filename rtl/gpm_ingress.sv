@@ -20,40 +20,54 @@ module gpm_ingress #(
   logic             pop;
   logic [3:0]       beat_count;
   logic             dropping;
-  logic             at_limit;
-  logic             beat_last;
-  logic             beat_cut;
+  logic             accepted;
+  logic             accepted_last;
+  logic [3:0]       count_now;
+  logic             dropping_now;
   logic [1:0]       occupied;
   logic [1:0]       occupied_next;
   logic             write_slot;
   logic             read_slot;
   logic [WIDTH-1:0] slot_data [2];
   logic [1:0]       slot_last;
-  logic [1:0]       slot_cut;
+  logic [1:0]       slot_limit;
 
   assign accept = in_valid & in_ready;
-  assign push = accept & !dropping;
+  assign push = accept & !dropping_now;
   assign pop = wr_valid & wr_ready;
 
   // beat count and 16-beat cut
-  assign at_limit = beat_count == 4'd15;
-  assign beat_last = in_last | at_limit;
-  assign beat_cut = !in_last & at_limit;
+  // The last flag loads only registers at the pin. The count and the dropping flag take each
+  // accepted beat one edge late, and count_now and dropping_now are their values with it.
+  always_comb begin
+    count_now = beat_count;
+    dropping_now = dropping;
+    if (accepted) begin
+      if (dropping) begin
+        dropping_now = !accepted_last;
+      end else if (accepted_last || beat_count == 4'd15) begin
+        count_now = '0;
+        dropping_now = !accepted_last;
+      end else begin
+        count_now = beat_count + 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= '0;
       dropping <= 1'b0;
-    end else if (accept) begin
-      if (dropping) begin
-        dropping <= !in_last;
-      end else if (beat_last) begin
-        beat_count <= '0;
-        dropping <= beat_cut;
-      end else begin
-        beat_count <= beat_count + 1'b1;
-      end
+      accepted <= 1'b0;
+    end else begin
+      beat_count <= count_now;
+      dropping <= dropping_now;
+      accepted <= accept;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_last <= in_last;
   end
 
   // two-entry buffer
@@ -64,8 +78,8 @@ module gpm_ingress #(
     always_ff @(posedge clk) begin
       if (!occupied[s]) begin
         slot_data[s] <= in_data;
-        slot_last[s] <= beat_last;
-        slot_cut[s] <= beat_cut;
+        slot_last[s] <= in_last;
+        slot_limit[s] <= count_now == 4'd15;
       end
     end
   end
@@ -102,8 +116,8 @@ module gpm_ingress #(
 
   assign wr_valid = occupied[read_slot];
   assign wr_data = slot_data[read_slot];
-  assign wr_last = slot_last[read_slot];
-  assign wr_cut = slot_cut[read_slot];
+  assign wr_last = slot_last[read_slot] | slot_limit[read_slot];
+  assign wr_cut = !slot_last[read_slot] & slot_limit[read_slot];
 
   // checks start with the first reset, because state is free before it
   logic checks_on;
