@@ -203,6 +203,22 @@ reconstruction streams are delimited by their own ``_last`` flags, and the
 descriptor queue holds one descriptor per CU. Results leave in the same order,
 one per descriptor.
 
+``desc_valid``, ``desc_data`` and ``split_ready`` each load only one register at
+the pin, and the rest of the block acts on a transfer on these ports one edge
+after it:
+
+* ``desc_ready`` does not depend on a transfer at the same edge. It is high in
+  the cycle after an edge when the queue holds at most 7 descriptors after that
+  edge, where a transfer is counted at that edge whenever ``desc_ready`` was
+  high at it. With 7 descriptors queued, an edge at which ``desc_ready`` is high
+  and no descriptor is offered therefore makes ``desc_ready`` low for the next
+  cycle. The queue still takes 8 descriptors.
+* A descriptor can start its CU at the second ``core_clk`` edge after its
+  transfer at the earliest.
+* After each transfer of a result, ``split_valid`` is low for at least one
+  cycle, so results leave at most every second edge. The output queue frees the
+  place of a transferred result at the edge after the transfer.
+
 Templates
 ---------
 
