@@ -252,3 +252,11 @@ prove-compare-self-test:
 	sed 's/(equal\[g-span\] & less\[g\])/less[g]/' rtl/gpm_compare_exchange.sv > $(FORMAL_DIR)/compare_exchange_broken.sv
 	! cmp -s rtl/gpm_compare_exchange.sv $(FORMAL_DIR)/compare_exchange_broken.sv
 	! formal/prove_compare_exchange.sh $(FORMAL_DIR)/compare_exchange_broken $(FORMAL_DIR)/compare_exchange_broken.sv
+
+# The cost tree and the blend are proved equal to their release 1.2 versions, and a broken copy of each
+# must fail the same proof.
+LANE_STAGES_DIR ?= $(BUILD)/formal/lane_stages
+
+.PHONY: prove-lane-stages
+prove-lane-stages:
+	formal/prove_lane_stages.sh $(LANE_STAGES_DIR)

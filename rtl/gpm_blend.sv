@@ -12,6 +12,10 @@ module gpm_blend (
   logic signed [16:0] row_low;
   logic signed [16:0] row_high;
   logic signed [18:0] p1_scaled;
+  logic        [18:0] row_low_wide;
+  logic        [18:0] row_high_wide;
+  logic        [18:0] partial_sum;
+  logic        [18:0] partial_carry;
   logic signed [18:0] blend_sum_next;
   logic signed [18:0] blend_sum;
   logic               round_up;
@@ -43,8 +47,15 @@ module gpm_blend (
     endcase
   end
 
+  // three rows in carry-save
+  // One row of 3:2 compressors leaves a sum and a carry row, so only one carry-propagate adder
+  // follows the row selection.
   assign p1_scaled = $signed({{2{p1[13]}}, p1, 3'b000});
-  assign blend_sum_next = $signed({{2{row_low[16]}}, row_low}) + $signed({row_high, 2'b00}) + p1_scaled;
+  assign row_low_wide = {{2{row_low[16]}}, row_low};
+  assign row_high_wide = {row_high, 2'b00};
+  assign partial_sum = row_low_wide ^ row_high_wide ^ p1_scaled;
+  assign partial_carry = {(row_low_wide[17:0] & row_high_wide[17:0]) | (p1_scaled[17:0] & (row_low_wide[17:0] ^ row_high_wide[17:0])), 1'b0};
+  assign blend_sum_next = $signed(partial_sum + partial_carry);
 
   always_ff @(posedge clk) begin
     blend_sum <= blend_sum_next;
