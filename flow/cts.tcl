@@ -165,6 +165,14 @@ set_wire_rc -clock -layer $cts(wire_layer)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The reset pins are bounded only by one period, so the setup repair takes their port buffers out as
+# free slack (layout run 48), and a switching port must keep its buffer: those buffers are held.
+foreach port {core_rst_n fabric_rst_n} {
+  foreach load [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set_dont_touch [get_cells [[$load getInst] getName]]
+  }
+}
+
 # setup, then hold at every corner
 repair_timing -setup
 repair_timing -hold -hold_margin $cts(hold_margin)
