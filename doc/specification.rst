@@ -686,8 +686,8 @@ RVT, so that no spare adds to the SLVT share.
      - 1
      - ties every input of the cluster low
 
-A cluster takes about 1.5 um2. The 16-lane block has 82 clusters (1,004 cells)
-and the derivative 72 (891 cells), 0.8% and 1.0% of their placed
+A cluster takes about 1.5 um2. The 16-lane block has 82 clusters (1,003 cells)
+and the derivative 72 (892 cells), 0.8% and 1.0% of their placed
 standard-cell area. Every input of a spare, the flop's D, SI,
 SE and CLK pins included, is on the cluster's tie net, and every output is open.
 The gates and the tie cell are ``dont_touch``, so that repair and clock tree
@@ -727,8 +727,9 @@ lane 1 channel, to the east strip. The placement stage therefore finds the
 the ``fabric_clk`` port through buffers, inverters and clock gates. While a
 register has no fabric flop within r, the cluster that reaches the most such
 registers gets a fabric flop, and a tie goes to the first cluster in site
-order. The 16-lane block gets four more fabric flops in this way and the
-derivative three. A different netlist or floorplan can move these flops to
+order. On the release 1.3 layouts the 16-lane block gets three more fabric flops
+in this way (two in the lane 1 channel, one in the middle row) and the
+derivative four (in the lane 1 channel). A different netlist or floorplan can move these flops to
 other clusters, and the placement log then gives the new counts per region.
 
 A spare cell that an ECO uses is no longer spare, so each ECO record states
@@ -833,7 +834,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 14
      - 14
      - 14
-     - 3
+     - 2
      - 14
    * - east
      - 16
@@ -929,7 +930,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 82
      - 82
      - 82
-     - 20
+     - 19
      - 82
 
 .. list-table:: Spare cells of illite_gpm_l8
@@ -1017,7 +1018,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 7
      - 7
      - 7
-     - 2
+     - 4
      - 7
    * - east
      - 24
@@ -1101,7 +1102,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 1
      - 1
      - 1
-     - 1
+     - 0
      - 1
    * - Total
      - 72
@@ -1113,7 +1114,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 72
      - 72
      - 72
-     - 27
+     - 28
      - 72
 
 Revision field
