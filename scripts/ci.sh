@@ -35,10 +35,14 @@ step equivalence-synth make equiv-synth
 step flow make finish eco-shift
 step flow-gate python3 scripts/flow_gate.py
 step early signoff run signoff/illite_gpm.toml --early build/pnr/2_place.def -j 4 --out build/signoff/early
+step early-1500 signoff run signoff/illite_gpm_1500.toml --early build/pnr/2_place.def -j 4 --out build/signoff/early_1500
 step floorplan make check-floorplan
 step spares make check-spares
 step spares-self-test make check-spares-self-test
 step equivalence-layout make equiv-layout
+step lane-stages make prove-lane-stages
+step compare-exchange make prove-compare prove-compare-self-test
+step eco-metal-self-test make eco-metal-self-test
 
 # the eight-lane derivative: all bench runs at eight lanes, and its flow through placement
 step bench-l8 signoff run signoff/illite_gpm_l8.toml --only lock,design,bench -j 4 --out build/signoff/ci_l8
