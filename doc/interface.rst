@@ -28,13 +28,17 @@ Parameter
        INFO.LANES.
    * - ``REVISION``
      - 0
-     - Metal revision, read in INFO.REVISION (0 to 255). When the define
-       ``GPM_REVISION`` is set, REVISION takes its value. A base layout is
-       built with 0, and a metal-only revision changes it without new
-       cells.
+     - Revision of the layout, read in INFO.REVISION (0 to 255). When the
+       define ``GPM_REVISION`` is set, REVISION takes its value, and each
+       product's design description sets it (16, that is 0x10, for the
+       release 1.3 layouts). Bits 7 to 4 number the base layout and bits 3
+       to 0 its metal revision.
 
 Two products are built from the same RTL. They have the same ports, registers
 and stream protocol and differ in throughput and in the weight window's map.
+The 16-lane layout is sold in two speed grades, ``illite_gpm`` with
+``core_clk`` at 709 ps and ``illite_gpm_1500`` at 667 ps (1.5 GHz), which are
+the same cell with the same ports and function.
 
 .. list-table:: Products
    :header-rows: 1
@@ -44,13 +48,13 @@ and stream protocol and differ in throughput and in the weight window's map.
      - LANES
      - INFO
      - 8x8 and 32x32 CU
-   * - ``illite_gpm``
+   * - ``illite_gpm``, ``illite_gpm_1500``
      - 16
-     - 0x0000_1010
+     - 0x0010_1010
      - 8 and 32 cycles
    * - ``illite_gpm_l8``
      - 8
-     - 0x0000_1008
+     - 0x0010_1008
      - 16 and 64 cycles
 
 Ports
@@ -679,14 +683,16 @@ data is given in the data phase.
    * - INFO.REVISION
      - 23:16
      - 0
-     - Metal revision of the layout. It is 0 in the base layout of each
-       product and is changed only by a metal-only revision, which states its
-       value.
+     - Revision of the layout. Bits 23:20 number the base layout (0 for
+       release 1.2, 1 for release 1.3), and bits 19:16 its metal revision (0
+       in a base layout). A metal-only revision changes only bits 19:16 and
+       states its value.
 
 All other bits read 0. Writes to read-only registers and bits are ignored and
-get OKAY. INFO reads 0x0000_1010 on ``illite_gpm`` and 0x0000_1008 on
-``illite_gpm_l8`` in the base layouts of release 1.2, and a metal revision n
-adds n x 0x0001_0000. Software must read INFO before it writes weights, because
+get OKAY. INFO reads 0x0010_1010 on ``illite_gpm`` (both speed grades) and
+0x0010_1008 on ``illite_gpm_l8`` in the base layouts of release 1.3
+(0x0000_1010 and 0x0000_1008 in release 1.2), and metal revision n of a base
+layout adds n x 0x0001_0000. Software must read INFO before it writes weights, because
 the weight window's map depends on the lane count (see `Weight store layout`_).
 REVISION is a constant of the layout, so software may use it to tell metal
 revisions of the block apart.
