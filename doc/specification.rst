@@ -746,7 +746,7 @@ leaf part is reported as not judged.
 The same distance is reported for ``core_clk`` but not judged. Every register
 of the rank unit sits behind one of its clock gates, so the east strip has no
 free-running ``core_clk`` leaf near the rank unit (up to 88 um away on the
-release 1.2 layout). A core register added there by a metal-only change must
+release 1.2 layout, 41 um on release 1.3's and 64 um on the derivative's). A core register added there by a metal-only change must
 be clocked over that distance, or from a gated leaf whose enable it can share.
 
 .. list-table:: Spare cells of illite_gpm
@@ -1120,7 +1120,13 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
 Revision field
 --------------
 
-INFO.REVISION (bits 23:16) gives the metal revision of the layout. Each bit
+INFO.REVISION (bits 23:16) gives the revision of the layout. Bits 23:20 number
+the base layout, a new mask set (0 for release 1.2, 1 for release 1.3), and bits
+19:16 its metal revision, 0 in a base layout. A new base layout must take a new
+base number, so that software can tell it from the mask set it replaces. Each
+product's design description sets the define ``GPM_REVISION`` (16, that is 0x10,
+for the release 1.3 layouts), which synthesis, the equivalence check and the
+testbench all read. Each bit
 comes from its own pair of tie cells in ``gpm_revision``, a ``TIEHIx1`` named
 ``u_config.u_slave.u_revision.g_bit[i].u_tie_high`` and a ``TIELOx1`` named
 ``...u_tie_low``. The parameter REVISION only selects which cell of each pair
@@ -1163,15 +1169,19 @@ The rules are these:
   wires and clock trunks, so it runs in a scratch session in which every other
   net is held as special wiring, and the touched nets' new wiring is spliced
   into the patched layout.
-* The change's sign-off configuration includes the product's locked limits and
+* The change's sign-off configuration includes the product's locked limits (for
+  a 16-lane change, one configuration for each speed grade) and
   has a ``[frozen]`` table that starts at the release layout and keeps its
   base layers, ports, pins, pin order and outline. Its own goals allow no added,
   removed, moved or resized cell and no more rerouted nets than the change
   needs. Equivalence is proved against the netlist of the patched RTL, and the
   patched bench runs in the function group.
 
-Two changes qualify the stage. ``revision_1`` sets REVISION to 1 and reroutes
-one net. ``enable_clear`` clears CTRL.ENABLE at the rise of STATUS.CORE_RESET
+A change folder may also carry define overrides (``defines.json``), which the
+stage merges into its copy's design description. An override may only change a
+define that the product already sets. Two changes qualify the stage.
+``revision_1`` overrides ``GPM_REVISION`` to 17 (0x11, metal revision 1 of base
+layout 1) and reroutes one net on a release 1.3 base. ``enable_clear`` clears CTRL.ENABLE at the rise of STATUS.CORE_RESET
 and takes three NAND2, two INV and a ``fabric_clk`` spare flop. Their records
 are in ``runs/``.
 
@@ -1224,6 +1234,75 @@ sign-off timing reports it, is given in the integration notes.
 
 ``fabric_clk`` enters on the east edge and clocks only the east strip's
 configuration logic, 190 registers behind two levels of buffers.
+
+Speed grades
+------------
+
+The 16-lane layout is signed off twice, as ``illite_gpm`` with ``core_clk`` at
+709 ps and as the 1.5 GHz grade ``illite_gpm_1500`` at 667 ps. Both grades are
+the same mask set, GDS, netlist and parasitics. The limits of the faster grade
+differ only in the core period and in the crossing and reset bounds, which are
+one core period. The port budgets stay in picoseconds, because the neighbours'
+delays do not shrink with the clock, so at 667 ps a port path keeps 42 ps less
+inside the block. The eight-lane derivative has only the 709 ps grade.
+
+The functional constraints take the period from one variable,
+``CORE_PERIOD_PS``, which sets the clock, the reset bound and both crossing
+bounds. Each sign-off configuration sets it in its modes (709 or 667), and the
+build sets it per product: the 16-lane block is synthesized and laid out at
+667 ps, the derivative at 709 ps. The constraints stop with an error when the
+variable is missing.
+
+Timed at 667 ps on its sign-off parasitics, release 1.2's 16-lane layout missed
+by 20.8 ps, with 5,020 ``core_clk`` endpoints below +42 ps (``make endpoints``
+lists them by class). Each failing class was restructured in the RTL, with the
+function unchanged:
+
+.. list-table:: Restructured stages
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Class
+     - Release 1.2 at 667 ps
+     - Structure
+   * - lane cost tree
+     - -20.8 ps
+     - A Wallace tree of 3:2 compressors on the bit columns of the eight
+       magnitudes, four levels deep, with one carry-propagate adder. The
+       eight ``negative`` bits enter column 0 at the latest level that keeps
+       the depth.
+   * - lane blend
+     - -8.2 ps
+     - The three rows are summed in carry-save, one row of 3:2 compressors,
+       and one adder.
+   * - rank
+     - -4.3 ps
+     - Each compare-exchange selects its key in groups of four bits, each
+       group by a parallel-prefix compare from the top of the key down to that
+       group, so no single select net spans the 23-bit key.
+   * - descriptor port
+     - -0.7 ps
+     - ``desc_valid`` and ``desc_data`` load one input register, which writes
+       the queue one edge later. The queue still holds 8 descriptors.
+   * - result port
+     - -3.0 ps
+     - ``split_ready`` loads only the ``split_valid`` flop, and the queue and
+       the credit count follow one edge later.
+   * - reconstruction and prediction ``_last``
+     - +15.4 ps
+     - The ``_last`` flags load only registers, and the beat count and the
+       dropping flag are corrected from registers one edge later. This class
+       was below the 20 ps of extra margin that the port classes need.
+
+The port changes move some answers by one edge, as the interface states, and
+keep the handshake rules. Trial synthesis at 667 ps showed that synthesis had
+already built a compressor tree from the chain of additions: the written tree
+and the carry-save blend measured 574.7 and 575.2 ps of data arrival against
+567.5 and 580.7 ps before, within the spread from one synthesis to the next.
+The rank's worst register-to-register delay fell from 629.4 to 543.6 ps, and the
+in-chip parts of the descriptor, result and ``_last`` cones to one or two gates.
+The latency schedule keeps its reserve cycle. The layout's slack by class at
+both periods is in the run record of layout runs 48 to 51.
 
 Budgets
 -------

@@ -164,12 +164,26 @@ paths:
 	done
 	$(PYTHON) scripts/path_classes.py --slow $(PATHS_DIR)/SS --fast $(PATHS_DIR)/FF --output $(PATHS_DIR)/worst_paths.rst
 
-# The surviving clock-gate mutants 2 and 95 of the rank unit are proved to change no valid result.
-# The other runs put visible faults on the same gates and pass only when a check catches them.
-FORMAL_DIR ?= build/formal
+# every core_clk setup endpoint below ENDPOINTS_BOUND_PS at SS, by class, on the sign-off run's own session
+ENDPOINTS_BOUND_PS ?= 42
+.PHONY: endpoints
+endpoints:
+	@mkdir -p $(PATHS_DIR)
+	ENDPOINTS_RUN=$(SIGNOFF_RUN) ENDPOINTS_OUT=$(PATHS_DIR)/endpoints.tsv ENDPOINTS_SLACK_PS=$(ENDPOINTS_BOUND_PS) \
+	  $(PNR_PYTHON) -threads $(PATHS_THREADS) scripts/endpoint_classes.tcl > $(PATHS_DIR)/endpoints.log 2>&1 \
+	  || { tail -20 $(PATHS_DIR)/endpoints.log; exit 1; }
+	$(PYTHON) scripts/endpoint_classes.py $(PATHS_DIR)/endpoints.tsv | tee $(PATHS_DIR)/endpoint_classes.txt
+
+# The surviving clock-gate mutants 2 and 95 of the rank unit (2 and 93 at eight lanes) are proved to
+# change no valid result. The other runs put visible faults on the same gates and pass only when a check
+# catches them.
+# The lane count comes from the product's design description, and without a define it is the RTL's 16.
+FORMAL_DIR ?= $(BUILD)/formal
+FORMAL_LANE_COUNT := $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')).get('defines') or {}; \
+  print(d.get('GPM_LANES', 16))")
 FORMAL_UNIT := $(addprefix rtl/,gpm_clock_gate.sv gpm_compare_exchange.sv gpm_sort16.sv gpm_merge32.sv \
   gpm_merge_keep32.sv gpm_rank.sv)
-FORMAL_INPUTS := $(FORMAL_UNIT) $(wildcard formal/*.py formal/*.sh formal/*.sv formal/*.v)
+FORMAL_INPUTS := $(FORMAL_UNIT) $(DESIGN_JSON) $(wildcard formal/*.py formal/*.sh formal/*.sv formal/*.v)
 
 # module, stage, fault, then the steady and flush verdicts that must come out
 FORMAL_RUN_mutant2 := gpm_sort16 0 reset-low proved proved
