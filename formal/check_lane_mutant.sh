@@ -1,10 +1,12 @@
 #!/bin/bash
 # formal/check_lane_mutant.sh OUT_DIR LANE TARGET CHANGE [STEADY FLUSH]
 # TARGET is a register of gpm_lane, with a bit index for a bus (accumulator[0]), and CHANGE its stuck
-# value (0 or 1), or TARGET is a clock gate instance of the lane and CHANGE a fault of mutate_gate.py.
+# value (0 or 1) or invert-SIGNAL for one read of SIGNAL inverted in its next value (invert-last_e7),
+# or TARGET is a clock gate instance of the lane and CHANGE a fault of mutate_gate.py.
 # Writes OUT_DIR/result.txt with one verdict per check: proved, disproved, undecided or skipped. With
 # STEADY and FLUSH (each proved, disproved, any or skip) it exits 1 unless the verdicts are those.
-# FORMAL_LANES gives the product's lane count (16 or 8, 16 by default as in the RTL).
+# FORMAL_LANES gives the product's lane count (16 or 8, 16 by default as in the RTL), and
+# FORMAL_PDR_OPTIONS adds options to pdr in the steady check.
 set -euo pipefail
 
 mkdir -p "$1"
@@ -17,6 +19,7 @@ expect_flush=${6:-any}
 root=$(cd "$(dirname "$0")/.." && pwd)
 formal=$root/formal
 limit=${FORMAL_SECONDS:-2400}
+pdr_options=${FORMAL_PDR_OPTIONS:-}
 lanes=${FORMAL_LANES:-16}
 unit="gpm_clock_gate.sv gpm_sram_weight.sv gpm_blend.sv gpm_cost_tree.sv gpm_broadcast.sv gpm_lane_field.sv"
 
@@ -25,6 +28,17 @@ case $lanes in
   *) echo "check_lane_mutant: FORMAL_LANES is 8 or 16, not '$lanes'" >&2; exit 1 ;;
 esac
 weight_rams=$((16 / lanes))
+
+if [ "$lane" -ge "$lanes" ]; then
+  echo "check_lane_mutant: the field has no lane $lane at $lanes lanes" >&2
+  exit 1
+fi
+
+# the steady check keeps lane 0, which drives grp_valid, and the faulty lane (lane 3 beside lane 0)
+kept=0,$lane
+if [ "$lane" = 0 ]; then
+  kept=0,3
+fi
 
 rm -rf "${out:?}"/*
 cd "$out"
@@ -39,15 +53,18 @@ case $change in
     fi
     fault=(--register "$register" --bit "$bit" --value "$change")
     ;;
+  invert-*)
+    fault=(--register "$target" --invert "${change#invert-}")
+    ;;
   *)
     fault=(--gate "$target" --fault "$change")
     ;;
 esac
 
-# the full fields for the flush check, and fields with only lanes 0 and 3 for the steady check
+# the full fields for the flush check, and fields with only the kept lanes for the steady check
 python3 "$formal/mutate_lane.py" --rtl "$root/rtl" --out rtl_mutant --lane "$lane" "${fault[@]}" > mutate.log
-python3 "$formal/mutate_lane.py" --rtl "$root/rtl" --out rtl_kept --lane "$lane" --keep 0,3 >> mutate.log
-python3 "$formal/mutate_lane.py" --rtl "$root/rtl" --out rtl_kept_mutant --lane "$lane" --keep 0,3 "${fault[@]}" \
+python3 "$formal/mutate_lane.py" --rtl "$root/rtl" --out rtl_kept --lane "$lane" --keep "$kept" >> mutate.log
+python3 "$formal/mutate_lane.py" --rtl "$root/rtl" --out rtl_kept_mutant --lane "$lane" --keep "$kept" "${fault[@]}" \
   >> mutate.log
 
 # each unit flattened, with its clock gates as enables and its weight memories cut out to ports
@@ -117,7 +134,7 @@ fi
 prove_steady() {
   local status=0
   timeout "$limit" yosys-abc -c "read_aiger steady.aig; print_stats; strash; scorr; print_stats; \
-    pdr -T $((limit - 60)) -v" > steady.proof.log 2>&1 || status=$?
+    pdr $pdr_options -T $((limit - 60)) -v" > steady.proof.log 2>&1 || status=$?
   if grep -q "^Property proved" steady.proof.log \
       && grep -q "^Verification of invariant with [0-9]* clauses was successful" steady.proof.log; then
     echo "steady proved: $(grep -m1 -o '^Invariant F\[[0-9]*\] : [0-9]* clauses' steady.proof.log)"

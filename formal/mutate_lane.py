@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy the RTL with one lane of the lane field made faulty (a register output stuck, or its pipeline gate),
-or with only some lanes kept in the field."""
+"""Copy the RTL with one lane of the lane field made faulty (a register output stuck, one read inverted in the
+next value of a register, or its pipeline gate), or with only some lanes kept in the field."""
 
 import argparse
 import pathlib
@@ -47,6 +47,20 @@ def stuck_register(text, register, bit, value):
     return text[:declaration.end()] + "\n" + added + text[declaration.end():]
 
 
+def inverted_read(text, register, read):
+    if not re.search(rf"^\s*logic\s+{read};\s*$", text, re.MULTILINE):
+        fail(f"{LANE_FILE} declares no one-bit signal {read}")
+    assignments = [match for match in re.finditer(rf"^(\s*{register}\s*<=)([^;]*);", text, re.MULTILINE)
+                   if re.search(rf"\b{read}\b", match.group(2))]
+    if len(assignments) != 1:
+        fail(f"{LANE_FILE} does not read {read} in exactly one assignment of {register}")
+    match = assignments[0]
+    expression, count = re.subn(rf"\b{read}\b", f"(FAULTY ? ~{read} : {read})", match.group(2))
+    if count != 1:
+        fail(f"{read} is read {count} times in the next value of {register}")
+    return text[:match.start(2)] + expression + text[match.end(2):]
+
+
 def faulty_pipe_gate(text, gate):
     old = f"gpm_clock_gate {gate} ("
     if text.count(old) != 1:
@@ -84,14 +98,16 @@ def main():
     parser.add_argument("--keep", type=lambda text: [int(lane) for lane in text.split(",")],
                         help="lanes left in the field, the others cut out (comma separated)")
     target = parser.add_mutually_exclusive_group()
-    target.add_argument("--register", help="register whose output is stuck")
+    target.add_argument("--register", help="register whose output is stuck, or whose next value reads --invert")
     target.add_argument("--gate", help="clock gate instance of the lane")
     parser.add_argument("--bit", default=0, type=int)
-    parser.add_argument("--value", choices=(0, 1), type=int, help="stuck value of a register bit")
+    change = parser.add_mutually_exclusive_group()
+    change.add_argument("--value", choices=(0, 1), type=int, help="stuck value of a register bit")
+    change.add_argument("--invert", help="one-bit signal read inverted in the next value of --register")
     parser.add_argument("--fault", choices=sorted(FAULTS), help="fault of a clock gate")
     arguments = parser.parse_args()
-    if arguments.register and arguments.value is None:
-        fail("--register needs --value")
+    if arguments.register and arguments.value is None and arguments.invert is None:
+        fail("--register needs --value or --invert")
     if arguments.gate and arguments.fault is None:
         fail("--gate needs --fault")
 
@@ -104,7 +120,10 @@ def main():
 
     lane = lane_module((arguments.rtl / LANE_FILE).read_text())
     change = "unchanged"
-    if arguments.register:
+    if arguments.register and arguments.invert:
+        lane = inverted_read(lane, arguments.register, arguments.invert)
+        change = f"{arguments.invert} inverted in the next value of {arguments.register}"
+    elif arguments.register:
         lane = stuck_register(lane, arguments.register, arguments.bit, arguments.value)
         change = f"{arguments.register}[{arguments.bit}] stuck at {arguments.value}"
     elif arguments.gate:

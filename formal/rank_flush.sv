@@ -1,11 +1,12 @@
 module rank_flush #(
+  parameter int LANES = 16,
   parameter int FLUSH_EDGES = 13
 ) (
-  input  logic         clk,
-  input  logic         grp_valid,
-  input  logic [1:0]   grp_index,
-  input  logic [271:0] grp_cost,
-  output logic         differ
+  input  logic                          clk,
+  input  logic                          grp_valid,
+  input  logic [$clog2(64/LANES)-1:0]   grp_index,
+  input  logic [17*LANES-1:0]           grp_cost,
+  output logic                          differ
 );
 
   // reset held from power-up, counted up to one edge past the flush

@@ -1,11 +1,12 @@
 module rank_steady #(
+  parameter int LANES = 16,
   parameter int RESET_CYCLES = 16
 ) (
-  input  logic         clk,
-  input  logic         grp_valid,
-  input  logic [1:0]   grp_index,
-  input  logic [271:0] grp_cost,
-  output logic         differ
+  input  logic                          clk,
+  input  logic                          grp_valid,
+  input  logic [$clog2(64/LANES)-1:0]   grp_index,
+  input  logic [17*LANES-1:0]           grp_cost,
+  output logic                          differ
 );
 
   // one reset from power-up, then none

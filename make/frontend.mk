@@ -63,7 +63,7 @@ check-hold:
 
 check-insertion:
 	INSERTION_DEF=$(LAYOUT_DIR)/final.def INSERTION_SPEF=$(LAYOUT_DIR)/final.spef \
-	  INSERTION_REPORT=$(BUILD)/checks/clock_insertion_sinks.txt $(PNR_PYTHON) scripts/clock_insertion.tcl
+	  INSERTION_REPORT=$(BUILD)/checks/clock_insertion_sinks.txt $(PNR) scripts/clock_insertion.tcl
 
 # spare cells of the release layout, or of the placed one before routing
 SPARES_DEF = $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(PNR_DIR)/2_place.def)
@@ -199,8 +199,8 @@ prove-mutants: $(foreach run,$(FORMAL_RUNS),$(FORMAL_DIR)/$(run)/result.txt)
 
 $(FORMAL_DIR)/%/result.txt: $(FORMAL_INPUTS)
 	@mkdir -p $(FORMAL_DIR)
-	formal/check_mutant.sh $(FORMAL_DIR)/$* $(FORMAL_RUN_$*) > $(FORMAL_DIR)/$*.log 2>&1 \
-	  || { tail -5 $(FORMAL_DIR)/$*.log; exit 1; }
+	FORMAL_LANES=$(FORMAL_LANE_COUNT) formal/check_mutant.sh $(FORMAL_DIR)/$* $(FORMAL_RUN_$*) \
+	  > $(FORMAL_DIR)/$*.log 2>&1 || { tail -5 $(FORMAL_DIR)/$*.log; exit 1; }
 
 # the same two mutants through the equivalence checker, which fails where it gives no proof
 .PHONY: prove-mutants-equiv
@@ -228,22 +228,29 @@ drop-ss:
 	  grep -h -e '^FIGURE' -e 'above the limit' -e '^error' -e '^PASS' -e '^FAIL' $(DROP_DIR)/$$corner.log; \
 	done; exit $$status
 
-# Surviving mutant 97 (lane 3's last_e4 stuck at 0) is proved to change no output of the lane field.
-# The other runs put visible faults on the same flags and gate and pass only when a check catches them.
-# The lane count comes from the product's design description, and without a define it is the RTL's 16.
+# Surviving mutants 97 (lane 3's last_e4 stuck at 0) and 91 of the 16-lane block (lane 9's last_e7
+# inverted in its cost_valid) are proved to change no output of the lane field. The other runs put
+# visible faults on the same flags and gate and pass only when a check catches them.
 FORMAL_LANE_DIR ?= $(BUILD)/formal_lane
-FORMAL_LANE_COUNT := $(shell $(PYTHON) -c "import json; d = json.load(open('$(DESIGN_JSON)')).get('defines') or {}; \
-  print(d.get('GPM_LANES', 16))")
 FORMAL_LANE_INPUTS := $(addprefix rtl/,gpm_clock_gate.sv gpm_sram_weight.sv gpm_blend.sv gpm_cost_tree.sv \
   gpm_lane.sv gpm_broadcast.sv gpm_lane_field.sv) $(DESIGN_JSON) \
   $(wildcard formal/*.py formal/*.sh formal/*.sv formal/*.v)
 
-# lane, register or clock gate, stuck value or gate fault, then the steady and flush verdicts that must come out
+# lane, register or clock gate, stuck value, inverted read or gate fault, then the steady and flush
+# verdicts that must come out
 FORMAL_LANE_RUN_mutant97 := 3 last_e4 0 proved proved
 FORMAL_LANE_RUN_lane0_last_low := 0 last_e4 0 disproved any
 FORMAL_LANE_RUN_lane3_first_low := 3 first_e4 0 disproved any
 FORMAL_LANE_RUN_lane3_gate_reset_high := 3 u_pipe_gate reset-high skip disproved
-FORMAL_LANE_RUNS := mutant97 lane0_last_low lane3_first_low lane3_gate_reset_high
+FORMAL_LANE_RUN_mutant91 := 9 cost_valid invert-last_e7 proved proved
+FORMAL_LANE_RUN_lane0_cost_last_inverted := 0 cost_valid invert-last_e7 disproved any
+FORMAL_LANE_RUN_lane9_first_inverted := 9 first_e5 invert-first_e4 disproved any
+FORMAL_LANE_RUNS_16 := mutant91 lane0_cost_last_inverted lane9_first_inverted
+FORMAL_LANE_RUNS := mutant97 lane0_last_low lane3_first_low lane3_gate_reset_high $(FORMAL_LANE_RUNS_$(FORMAL_LANE_COUNT))
+
+# Mutant 91 takes pdr -nc (down with counterexamples to generalization). The plain pdr was still in
+# frame 11 after 1,960 s, where -nc proved it in 804 s.
+FORMAL_LANE_PDR_mutant91 := -nc
 
 .PHONY: prove-lane-mutant
 prove-lane-mutant: $(foreach run,$(FORMAL_LANE_RUNS),$(FORMAL_LANE_DIR)/$(run)/result.txt)
@@ -251,7 +258,8 @@ prove-lane-mutant: $(foreach run,$(FORMAL_LANE_RUNS),$(FORMAL_LANE_DIR)/$(run)/r
 
 $(FORMAL_LANE_DIR)/%/result.txt: $(FORMAL_LANE_INPUTS)
 	@mkdir -p $(FORMAL_LANE_DIR)
-	FORMAL_LANES=$(FORMAL_LANE_COUNT) formal/check_lane_mutant.sh $(FORMAL_LANE_DIR)/$* $(FORMAL_LANE_RUN_$*) \
+	FORMAL_LANES=$(FORMAL_LANE_COUNT) FORMAL_PDR_OPTIONS="$(FORMAL_LANE_PDR_$*)" \
+	  formal/check_lane_mutant.sh $(FORMAL_LANE_DIR)/$* $(FORMAL_LANE_RUN_$*) \
 	  > $(FORMAL_LANE_DIR)/$*.log 2>&1 \
 	  || { tail -5 $(FORMAL_LANE_DIR)/$*.log; exit 1; }
 
