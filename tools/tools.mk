@@ -6,7 +6,10 @@ PNR_THREADS ?= 8
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = laypnr -no_init -exit
+
+# OpenROAD where laypnr failed, the worst paths and the drop estimate (README.rst)
 PNR_PYTHON = openroad -no_init -exit
+
 SIM = poppy
 EQUIV = eqcheck
 
