@@ -5,7 +5,11 @@ Findings R1 to R12 and S1 to S6 are failing cases that were worked against the
 architecture of Illite-GPM before design work. Findings D1 to D7 are failing
 cases of the eight-lane derivative ``illite_gpm_l8``, worked before it was laid
 out. Findings E1 to E5 are failing cases of the spare cells, the revision field
-and the metal-only ECO stage of release 1.2, worked before their layouts. Each one was fixed in the architecture or settled in the specification,
+and the metal-only ECO stage of release 1.2, worked before their layouts.
+Findings P1 to P5 were worked against a plan to gate the SRAM clocks for power,
+which was withdrawn, and findings G1 to G5 against the 1.5 GHz speed grade of
+release 1.3 (that review numbered them S1 to S5, names that the first review's
+findings already hold here). Each one was fixed in the architecture or settled in the specification,
 and no requirement was eased. The table gives each case with its fix and the
 run or figure that covers it.
 
@@ -369,6 +373,103 @@ in ``tb/illite_gpm_tb.sv`` and says what the run does.
      - Layout runs 39 and 40 with pins, outline and grid equal to release 1.1's:
        whole sign-off runs records 41 and 42, SIGNOFF PASS, and the release
        runs given in the README.
+   * - P1
+     - A template SRAM's ``ce`` is a cone of about nine levels across the
+       store, at +73.8 ps into the SRAM pin (record 41). A clock gate's enable
+       is due about 53 ps earlier, which leaves about +21 ps, and nothing with
+       a reset term.
+     - serious
+     - Withdrawn with the power plan. A later SRAM clock gate takes its enable
+       straight from registers and is budgeted at the gate's clock pin.
+     - None, since no SRAM clock gate is built.
+   * - P2
+     - A register gate that opens in reset, put on the handshake payload
+       (``ack_rdata``, ``req_*``), reloads it at the first reset edge: a weight
+       read finished before a core reset is answered OKAY with 0, and a fabric
+       reset can send a write the fabric never issued.
+     - serious
+     - Withdrawn with the power plan. Registers that the specification keeps
+       out of reset on a crossing are never gated with a reset term.
+     - The resets run covers the design as it is, which gates none of them.
+   * - P3
+     - A new base layout that keeps REVISION 0 reads the same INFO as the base
+       it replaces, and the ECO recipe drives only register D pins, so a clock
+       gate's enable cannot be changed metal-only.
+     - serious
+     - A new base layout takes a new base number in REVISION bits 7 to 4, with
+       the metal revision in bits 3 to 0, set by each product's design
+       description. The specification states the ECO stage's limits.
+     - The bench's INFO check on the release 1.3 layouts, which read REVISION
+       0x10 (whole sign-off runs, records 54 to 56).
+   * - P4
+     - 28 free-running SRAM clocks at 1.345 pJ an edge come to 106 mW, more than
+       the requirements' 54 mW for all SRAMs, so gating them meets any
+       target while moving the requirements' figures by about 1 mW.
+     - serious
+     - The power plan is withdrawn. A later power target is set on the
+       standard cells plus the requirements' SRAM figures, with the model's
+       figure beside it.
+     - None.
+   * - P5
+     - The four north-row template SRAMs lead by only 39 to 41 ps, and a gate
+       in series would take ``u_ram_r_b0_a0``'s input hold at FF from +17.1
+       ps to about -3 ps.
+     - minor
+     - Withdrawn with the power plan. A later SRAM gate replaces the buffer
+       next to the pin, with that buffer's drive.
+     - None.
+   * - G1
+     - The blend's row selection and three-row sum (``b_delta`` to
+       ``blend_sum``) is -8.2 ps at 667 ps, so restructuring the cost tree alone
+       leaves the lane class failing.
+     - serious
+     - The blend's three rows are summed in carry-save with one adder, and the
+       lane stages are budgeted by the placed margin. A trial synthesis states
+       their cell delays.
+     - Trial synthesis at 667 ps (specification, Speed grades); the class list
+       of layout run 51 at 667 ps, blend +38.5 ps and cost tree +31.6 ps; whole
+       sign-off run at 667 ps, record 54.
+   * - G2
+     - Record 41 keeps the 40 worst endpoints a group, so classes below +42 ps
+       at 709 ps are unknown, and other layouts put reconstruction and
+       descriptor inputs 10 to 15 ps short at 667 ps. A register by the pin
+       shortens neither the ``split_ready`` nor the ``desc_valid`` cone.
+     - serious
+     - The job starts with every ``core_clk`` endpoint of release 1.2 below
+       +42 ps at 667 ps, by class (``make endpoints``). Failing port cones load
+       one register at the pin, with the cycle changes stated in the
+       interface. Port classes get 20 ps more placed margin.
+     - Class lists of layout runs 48 (release 1.2 at 667 ps: 5,020 endpoints,
+       43 failing) and 51 (77 endpoints below +42 ps, none below +31.6 ps, no
+       port endpoint), in the run record of layout runs 48 to 53.
+   * - G3
+     - The functional constraints write 709 ps in four places, so a design
+       description at 0.667 ns fails the constraint check, and synthesis and
+       layout close at 709 ps.
+     - serious
+     - The period is one constraint variable, ``CORE_PERIOD_PS``, set per
+       configuration and used by the clock, the crossing bounds and the reset
+       bound. The 16-lane block is synthesized and laid out at 667 ps.
+     - The sdc, constrained and exceptions checks of both grades on the one
+       layout (records 54 and 55).
+   * - G4
+     - With REVISION set by a define in the design description, a change whose
+       patch moves only the default leaves the netlist at 0x10, and there is no
+       way to reach 0x11.
+     - serious
+     - A change folder may carry define overrides that the stage merges into
+       its copy's description. ``revision_1`` sets 0x11, one bit.
+     - ``make eco-metal ECO=revision_1`` on the release 1.3 16-lane layout: one
+       net rerouted. Its whole sign-off run was not made (see the README).
+   * - G5
+     - Every 16-lane metal change includes only the 709 ps limits, so a fix on
+       spare cells could pass at 709 ps and miss at 667 ps.
+     - serious
+     - Each 16-lane change has a second configuration with the 1.5 GHz limits
+       and the 667 ps constraints, and the stage's timing report gives both
+       periods.
+     - The stage's timing report of both changes at 709 and 667 ps. Their
+       whole sign-off runs at both grades were not made (see the README).
 
 Two budgets were found tight without a failing case. Insertion delay across the
 360 um outline was estimated at 363 to 405 ps with OCV, so the clock tree uses
