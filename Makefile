@@ -261,6 +261,11 @@ eco: | $(PNR_DIR)/final.odb
 feed-points: $(PNR_DIR)/final.odb
 	$(PYTHON) scripts/feed_points.py $(PNR_DIR)/final.def $(FEED_POINTS)
 
+# worst setup slack of the placed layout at SS, for the block and for each port interface
+.PHONY: placed-classes
+placed-classes: $(PNR_DIR)/2_place.odb
+	$(PNR) flow/placed_classes.tcl 2>&1 | grep '^placed_classes:'
+
 # floorplan and scan targets of the placed layout
 .PHONY: check-floorplan
 check-floorplan: $(PNR_DIR)/2_place.odb
