@@ -264,7 +264,7 @@ $(FORMAL_LANE_DIR)/%/result.txt: $(FORMAL_LANE_INPUTS)
 	  || { tail -5 $(FORMAL_LANE_DIR)/$*.log; exit 1; }
 
 # the rank's compare-exchange proved equal to the plain compare and swap at every group size, and a copy
-# with a broken prefix shown to fail
+# with a broken prefix, and one with the 16-lane mutant run's survivor 30 (group_less[4] stuck at 0), shown to fail
 .PHONY: prove-compare prove-compare-self-test
 prove-compare:
 	formal/prove_compare_exchange.sh $(FORMAL_DIR)/compare_exchange
@@ -274,6 +274,10 @@ prove-compare-self-test:
 	sed 's/(equal\[g-span\] & less\[g\])/less[g]/' rtl/gpm_compare_exchange.sv > $(FORMAL_DIR)/compare_exchange_broken.sv
 	! cmp -s rtl/gpm_compare_exchange.sv $(FORMAL_DIR)/compare_exchange_broken.sv
 	! formal/prove_compare_exchange.sh $(FORMAL_DIR)/compare_exchange_broken $(FORMAL_DIR)/compare_exchange_broken.sv
+	sed 's/assign group_less\[g\]  = /assign group_less[g]  = (g == 4) ? 1'"'"'b0 : /' rtl/gpm_compare_exchange.sv \
+	  > $(FORMAL_DIR)/compare_exchange_mutant30.sv
+	! cmp -s rtl/gpm_compare_exchange.sv $(FORMAL_DIR)/compare_exchange_mutant30.sv
+	! formal/prove_compare_exchange.sh $(FORMAL_DIR)/compare_exchange_mutant30 $(FORMAL_DIR)/compare_exchange_mutant30.sv
 
 # The cost tree and the blend are proved equal to their release 1.2 versions, and a broken copy of each
 # must fail the same proof.
