@@ -10,7 +10,7 @@ short of the real capacity: those runs ended 3 to 5 tracks over the adjusted cap
 edges, all of which had free tracks. DRC counts the markers that the detailed router leaves. Area is the
 design area (standard cells and SRAMs).
 
-The runs used four netlists, as the RTL changed between them:
+The runs used these netlists, as the RTL changed between them:
 
 .. list-table:: Netlists
    :header-rows: 1
@@ -47,6 +47,18 @@ The runs used four netlists, as the RTL changed between them:
      - 64,284 (64,256 standard cells and 28 SRAMs)
      - 14,800
      - 36,973
+   * - 6 (667 ps, draft cost tree, old blend)
+     - 89,220 (89,192 standard cells and 28 SRAMs)
+     - 18,767
+     - 
+   * - 7 (667 ps, release 1.3)
+     - 90,523 (90,495 standard cells and 28 SRAMs)
+     - 18,767
+     - 40,507
+   * - 7 at eight lanes and 709 ps (L8c)
+     - 68,732 (68,704 standard cells and 28 SRAMs)
+     - 
+     - 
 
 .. list-table:: Runs
    :header-rows: 1
@@ -532,6 +544,96 @@ The runs used four netlists, as the RTL changed between them:
      - 0
      - 40,053
      - `34 <34_spare_cells.rst>`_
+   * - 48
+     - 5
+     - release 1.2 layout (run 39) timed at 667 ps, sign-off slack run
+     - -20.8
+     - 
+     - 7.5
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 49
+     - 6
+     - 667 ps, rank, port and cost tree restructures, routed, 154 threshold swaps; sign-off slack run
+     - 9.6
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 50
+     - 7
+     - run 49 with the carry-save blend, routed; reset port buffer lost
+     - 23.8
+     - 0
+     - 4.1
+     - 0
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 51
+     - 7
+     - run 50 with the reset port buffers held, release 1.3 16-lane layout
+     - 31.6
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 44,325
+     - `48 <48_speed_grade.rst>`_
+   * - 52
+     - L8c
+     - eight lanes at 709 ps before the reset buffer fix, not signed off
+     - 26.3
+     - 0
+     - 7.1
+     - 0
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 53
+     - L8c
+     - eight lanes, release 1.3 derivative layout
+     - 31.2
+     - 0
+     - 7.5
+     - 0
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 54
+     - 7
+     - whole sign-off run of run 51 as illite_gpm_1500 (667 ps), SIGNOFF PASS
+     - 31.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 55
+     - 7
+     - whole sign-off run of run 51 as illite_gpm (709 ps), SIGNOFF PASS
+     - 73.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 56
+     - L8c
+     - whole sign-off run of run 53, SIGNOFF PASS
+     - 31.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.
