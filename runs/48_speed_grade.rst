@@ -50,13 +50,13 @@ All three runs synthesize and lay out at 667 ps, with the outline, pins, grid, s
 revision pairs of release 1.2. The spare plan gained the ``fabric_clk`` flops that the placement
 stage now adds where the fabric registers lie.
 
-* Run 49 had every restructure but the blend's, and a draft of the cost tree (89,192 cells). It
+* Run 49 had every restructure but the blend's, and a draft of the cost tree (89,192 instances). It
   placed at +16.7 ps, and detailed routing left -0.9 ps at SS, which the threshold swap stage
   recovered to +5.5 ps with 154 swaps, over the configuration's bound of 40. Its sign-off slack run
   at 667 ps read +9.6 ps, with the ports now worst: ``pred_valid`` to ``u_pred_ingress.write_slot``
   +9.6 ps and ``recon_data`` into the reconstruction slots +10.5 ps. The blend read +32.6 ps and the
   cost tree +21.8 ps.
-* Run 50 added the carry-save blend and the final cost tree (90,523 cells). It placed at +19.4 ps and
+* Run 50 added the carry-save blend and the final cost tree (90,523 instances). It placed at +19.4 ps and
   routed at +23.8 ps with no swap, but the sign-off electrical check failed: ``core_rst_n`` met the
   reset synchronizer with no buffer. The clock tree stage's setup repair had removed the port
   buffer, since the reset's only bound is one period. The stage now holds the reset ports' buffers.

@@ -48,7 +48,7 @@ The runs used these netlists, as the RTL changed between them:
      - 14,800
      - 36,973
    * - 6 (667 ps, draft cost tree, old blend)
-     - 89,220 (89,192 standard cells and 28 SRAMs)
+     - 89,192 (89,164 standard cells and 28 SRAMs)
      - 18,767
      - 
    * - 7 (667 ps, release 1.3)
