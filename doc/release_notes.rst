@@ -26,8 +26,50 @@ Release notes
      - 39 (``illite_gpm``), 40 (``illite_gpm_l8``)
      - ``illite_gpm``: 41 (whole run), 46 (release run); ``illite_gpm_l8``: 42 (whole run), 47
        (release run)
+   * - 1.3
+     - 0dac59f
+     - 51 (``illite_gpm`` and ``illite_gpm_1500``), 53 (``illite_gpm_l8``)
+     - ``illite_gpm_1500``: 54 (whole run); ``illite_gpm``: 55 (whole run); ``illite_gpm_l8``: 56
+       (whole run); release runs as the README gives them
 
 A release is named by the commit at which its release runs ran. The repository keeps no tags.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the 1.5 GHz speed grade ``illite_gpm_1500`` of the 16-lane block. One new layout
+(run 51), synthesized and laid out at 667 ps, is signed off as ``illite_gpm`` at 709 ps and as
+``illite_gpm_1500`` at 667 ps on the same GDS, netlist and parasitics. The derivative is rebuilt from
+the same RTL at 709 ps (run 53). Outlines, pins, grid and the 709 ps limits are release 1.2's. Both
+products read INFO.REVISION 0x10, so INFO reads 0x0010_1010 and 0x0010_1008.
+
+* ``illite_gpm_1500``, record 54: setup +31.6 ps at SS, hold +5.8 ps at FF, 204.7 mW, drop 1.88% and
+  1.91% at TT.
+* ``illite_gpm``, record 55: setup +73.6 ps, hold +5.8 ps, 196.9 mW, drop 1.77% and 1.81%.
+* ``illite_gpm_l8``, record 56: setup +31.2 ps, hold +7.5 ps, 194.1 mW, drop 2.03% and 2.25%.
+
+Changes from release 1.2:
+
+* The functional constraints take the core period from ``CORE_PERIOD_PS``, which each configuration
+  sets in its modes (``signoff/modes_709.toml``, ``signoff/modes_667.toml``). The 16-lane block is
+  built at 667 ps and the derivative at 709 ps.
+* The RTL restructures the cost tree (a compressor tree with one adder), the blend's row sum (carry
+  save), the rank's compare-exchange (a parallel-prefix compare in groups of four bits) and the port
+  cones of ``desc_valid``, ``split_ready`` and both ``_last`` flags, each of which now loads one
+  register at the pin. ``desc_ready`` can fall for one cycle with seven descriptors queued, a
+  descriptor starts its CU one edge later, and ``split_valid`` is low for a cycle after each result
+  transfer (the interface states each).
+* REVISION numbers the base layout in bits 7 to 4 and the metal revision in bits 3 to 0, set by
+  each product's design description.
+* The placement stage adds ``fabric_clk`` spare flops where the fabric registers lie, and the
+  spare check measures reach per clock domain.
+* The clock tree stage holds the reset ports' buffers through setup repair.
+* The metal-only stage takes define overrides, has a 1.5 GHz configuration for each 16-lane change,
+  times both periods, ends with the changed layout's hand-off views, and shows its stops failing in
+  ``make eco-metal-self-test``. The hand-off views carry one functional constraints file per grade.
+* The rank clock-gate proofs follow the product's lane count, the lane proof gains a run for
+  mutant 91, and ``make prove-compare`` and ``make prove-lane-stages`` prove the restructured
+  modules equal to the plain ones.
 
 Release 1.2
 -----------
