@@ -91,7 +91,9 @@ Records 54 to 56 are whole sign-off runs with ``--record``, made one after the o
 working copy on one build made by ``make`` from the committed sources: ``illite_gpm_1500`` (run 51
 at 667 ps), ``illite_gpm`` (run 51 at 709 ps, the same GDS, netlist and parasitics) and
 ``illite_gpm_l8`` (run 53). All three read SIGNOFF PASS with 29 checks. The release runs are named
-in the README.
+in the README: records 57 (``illite_gpm_1500``) and 58 (``illite_gpm``) at commit 0dac59f in a
+clean clone, both SIGNOFF PASS with 18 of 18 recorded figures matched. The derivative's release run
+was not made for lack of time.
 
 .. code-block:: text
 
@@ -166,7 +168,7 @@ class at SS from ``make endpoints`` (``none`` when no endpoint lies below +42 ps
      - 10, 28.9
      - the same
      - 11, 21.1
-     - see ``doc/worst_paths_l8.rst``
+     - 8, 28.0
    * - power on the workload at TT (mW)
      - 195.7
      - 196.9
@@ -181,10 +183,10 @@ class at SS from ``make endpoints`` (``none`` when no endpoint lies below +42 ps
      - 2.03%, 2.25%
    * - static drop at SS 0.63 V, VDD and VSS (make drop-ss)
      - 1.99%, 2.09%
-     - see the README
+     - 1.85%, 1.95%
      - 1.96%, 2.05%
      - 1.96%, 2.22%
-     - see the README
+     - 2.28%, 2.41%
    * - synthesized standard cells
      - 85,666
      - 90,495
