@@ -984,3 +984,54 @@ change sets, so software can tell the revisions apart. The timing models of a
 changed layout are not yet written by the stage, and the top must time the
 change with the delivered netlist and parasitics until they are.
 
+
+Release 1.3
+-----------
+
+Release 1.3 delivers one 16-lane layout (run 51) for both speed grades and the derivative's layout
+run 53, with the outlines and pins of release 1.2. The integrator times the 1.5 GHz part with the
+``illite_gpm_func_667_CORNER.sdc`` constraints of the hand-off views and the 1.41 GHz part with
+``illite_gpm_func_CORNER.sdc``; GDS, LEF, Liberty, netlist and parasitics are shared.
+
+.. list-table:: Layout runs 51 and 53 (records 54, 55 and 56)
+   :header-rows: 1
+
+   * - figure
+     - ``illite_gpm`` (709 ps)
+     - ``illite_gpm_1500`` (667 ps)
+     - ``illite_gpm_l8``
+   * - setup slack at SS, TT, FF (ps)
+     - +73.6, +169.6, +199.9
+     - +31.6, +127.6, +157.9
+     - +31.2, +153.5, +197.1
+   * - hold slack at SS, TT, FF (ps)
+     - +16.4, +11.6, +5.8
+     - the same
+     - +26.6, +16.5, +7.5
+   * - mean ``core_clk`` register arrival at SS, TT, FF (ps)
+     - 253.3, 197.6, 168.6
+     - the same
+     - 240.5 at SS
+   * - port registers' spread from the mean at SS (ps)
+     - 17.3
+     - 17.3
+     - 15.8
+   * - ``core_clk`` insertion at SS with OCV (ps, ``make check-insertion``)
+     - 163.2 to 295.1
+     - the same
+     - 156.1 to 281.4
+   * - power on the workload at TT (mW)
+     - 196.9
+     - 204.7
+     - 194.1
+   * - static drop at TT, sign-off (VDD, VSS)
+     - 1.77%, 1.81%
+     - 1.88%, 1.91%
+     - 2.03%, 2.25%
+   * - static drop at SS 0.63 V, own estimate (VDD, VSS)
+     - 1.85%, 1.95%
+     - 1.96%, 2.05%
+     - 2.28%, 2.41%
+
+The descriptor and result ports answer one edge later in the cases that the interface names, and
+INFO reads 0x0010_1010 and 0x0010_1008.
