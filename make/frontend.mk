@@ -88,10 +88,12 @@ signoff: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png
 	$(MAKE) checks
 
 # continuous integration
-# The steps call make for both products, so this make's exported build folders must not reach them.
+# The steps call make for both products, so this make's exported build folders and core period must not
+# reach them. With the period exported, the derivative was synthesized at 667 ps and its spares failed.
 .PHONY: ci
 ci:
-	env -u PRODUCT -u DESIGN_JSON -u LIB_DIR -u NETLIST -u FUNC_SDC -u PNR_DIR -u ECO_DIR bash scripts/ci.sh
+	env -u PRODUCT -u DESIGN_JSON -u LIB_DIR -u NETLIST -u FUNC_SDC -u PNR_DIR -u ECO_DIR -u CORE_PERIOD_PS -u THREADS \
+	  bash scripts/ci.sh
 
 # hand-off views: GDS, LEF and netlist, Liberty, SPEF and constraints for each corner, each read back
 # The layout (the release layout in LAYOUT_DIR) enters only through a stamp of its files and is never

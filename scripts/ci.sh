@@ -47,6 +47,7 @@ step eco-metal-self-test make eco-metal-self-test
 # the eight-lane derivative: all bench runs at eight lanes, and its flow through placement
 step bench-l8 signoff run signoff/illite_gpm_l8.toml --only lock,design,bench -j 4 --out build/signoff/ci_l8
 step synthesis-l8 make synth PRODUCT=l8
+step period-l8 grep -qx 'CORE_PERIOD_PS 709' build/l8/core_period.txt
 step placement-l8 make place PRODUCT=l8
 step early-l8 signoff run signoff/illite_gpm_l8.toml --early build/l8/pnr/2_place.def -j 4 --out build/signoff/early_l8
 step floorplan-l8 make check-floorplan PRODUCT=l8
