@@ -25,6 +25,10 @@ CORE_PERIOD_PS ?= 709
 DESIGN_JSON := designs/illite_gpm_l8.json
 SIGNOFF_CONFIG := signoff/illite_gpm_l8.toml
 FEED_POINTS := signoff/feed_points_l8.toml
+
+# the derivative's release layout (run 53) was built at six threads
+SYNTH_THREADS = 6
+PNR_THREADS = 6
 else
 $(error PRODUCT is 16 or l8, not '$(PRODUCT)')
 endif
@@ -156,7 +160,9 @@ ECO_METAL_NETLIST = $(ECO_METAL_DIR)/synth/illite_gpm.v
 ECO_METAL_PATCHES = $(wildcard $(ECO_CHANGE_DIR)/rtl.patch $(ECO_CHANGE_DIR)/bench.patch)
 ECO_METAL_DEFINES = $(wildcard $(ECO_CHANGE_DIR)/defines.json)
 ECO_METAL_RECIPE = $(wildcard $(ECO_CHANGE_DIR)/recipe.txt)
-ECO_METAL_ENV = ECO_METAL_DIR=$(ECO_METAL_DIR) ECO_RELEASE_DEF=$(ECO_DIR)/final.def
+# the stage's runs on the release 1.3 layouts were made at four threads
+ECO_THREADS := 4
+ECO_METAL_ENV = THREADS=$(ECO_THREADS) ECO_METAL_DIR=$(ECO_METAL_DIR) ECO_RELEASE_DEF=$(ECO_DIR)/final.def
 ECO_METAL_CORNERS := SS FF
 ECO_METAL_VIEWS = $(ECO_METAL_DIR)/views
 
@@ -189,7 +195,7 @@ $(ECO_METAL_NETLIST): $(ECO_METAL_DIR)/design.json $(SYNTH_SCRIPT) $(FUNC_SDC)
 	defines=$$($(PYTHON) -c "import json; d = json.load(open('$<')).get('defines') or {}; \
 	  print(','.join(f'{k}={v}' for k, v in d.items()) or '-')") && \
 	files=$$($(PYTHON) -c "import json; print(' '.join(json.load(open('$<'))['files']))") && \
-	$(SYNTH) $(SYNTH_SCRIPT) $(@D) $(LIB_DIR) $(FUNC_SDC) $$defines $(SYNTH_THREADS) $$files \
+	$(SYNTH) $(SYNTH_SCRIPT) $(@D) $(LIB_DIR) $(FUNC_SDC) $$defines $(ECO_THREADS) $$files \
 	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h '^cells\|^registers\|^area' $(@D)/results.txt
 
