@@ -128,17 +128,20 @@ if grep "Resizing cell port" steady.log flush.log; then
   exit 1
 fi
 
-# Unbounded: signal correspondence, then property directed reachability. Induction alone did not
-# close (dprove with induction depths up to 16), because the pipeline data of the two units agree only
-# while their valid bits are set. A proof counts only when pdr has checked its invariant again.
+# Unbounded: ABC's sequential equivalence flow shrinks the miter, and pdr proves what is left. The
+# flow retimes, merges signals that induction shows equal and rewrites, then hands back the miter
+# it could not decide (dprove -u, with its own pdr off). Induction alone does not close the check,
+# because the pipeline data of the two units agree only while their valid bits are set, and scorr
+# then pdr had no answer on mutant 91 in 7,140 s. A proof counts only when pdr has checked its
+# invariant again, and a failure only when testcex has replayed the trace.
 prove_steady() {
   local status=0
-  timeout "$limit" yosys-abc -c "read_aiger steady.aig; print_stats; strash; scorr; print_stats; \
-    pdr $pdr_options -T $((limit - 60)) -v" > steady.proof.log 2>&1 || status=$?
+  timeout "$limit" yosys-abc -c "read_aiger steady.aig; print_stats; strash; dprove -p -u -v; print_stats; \
+    pdr $pdr_options -T $((limit - 60)) -v; testcex -a" > steady.proof.log 2>&1 || status=$?
   if grep -q "^Property proved" steady.proof.log \
       && grep -q "^Verification of invariant with [0-9]* clauses was successful" steady.proof.log; then
     echo "steady proved: $(grep -m1 -o '^Invariant F\[[0-9]*\] : [0-9]* clauses' steady.proof.log)"
-  elif grep -q "was asserted in frame" steady.proof.log; then
+  elif grep -q "was asserted in frame" steady.proof.log && grep -q "The cex is correct" steady.proof.log; then
     echo "steady disproved: $(grep -m1 -o 'was asserted in frame [0-9]*' steady.proof.log)"
   else
     echo "steady undecided (exit $status)"

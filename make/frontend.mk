@@ -250,10 +250,6 @@ FORMAL_LANE_RUN_lane9_first_inverted := 9 first_e5 invert-first_e4 disproved any
 FORMAL_LANE_RUNS_16 := mutant91 lane0_cost_last_inverted lane9_first_inverted
 FORMAL_LANE_RUNS := mutant97 lane0_last_low lane3_first_low lane3_gate_reset_high $(FORMAL_LANE_RUNS_$(FORMAL_LANE_COUNT))
 
-# Mutant 91 takes pdr -nc (down with counterexamples to generalization). The plain pdr was still in
-# frame 11 after 1,960 s, where -nc proved it in 804 s.
-FORMAL_LANE_PDR_mutant91 := -nc
-
 .PHONY: prove-lane-mutant
 prove-lane-mutant: $(foreach run,$(FORMAL_LANE_RUNS),$(FORMAL_LANE_DIR)/$(run)/result.txt)
 	@for run in $(FORMAL_LANE_RUNS); do echo "$$run: $$(tr '\n' ';' < $(FORMAL_LANE_DIR)/$$run/result.txt)"; done
