@@ -34,19 +34,19 @@ illite_gpm_1500,wire_length_um,1.06783e+06
 illite_gpm_enable_clear,bench_cycles_per_cu32,32
 illite_gpm_enable_clear,bench_cycles_per_cu8,8
 illite_gpm_enable_clear,bench_lanes,16
-illite_gpm_enable_clear,cell_area_um2,15612.7
+illite_gpm_enable_clear,cell_area_um2,16236
 illite_gpm_enable_clear,core_area_um2,67649.3
 illite_gpm_enable_clear,die_area_um2,70043.7
-illite_gpm_enable_clear,excepted_endpoints,38036
+illite_gpm_enable_clear,excepted_endpoints,38084
 illite_gpm_enable_clear,exceptions,13
-illite_gpm_enable_clear,hold_slack_ns,0.007504
+illite_gpm_enable_clear,hold_slack_ns,0.005804
 illite_gpm_enable_clear,max_delays_ns,10.709
 illite_gpm_enable_clear,period_ns,0.709
-illite_gpm_enable_clear,power_mw,195.733
-illite_gpm_enable_clear,setup_slack_ns,0.021178
-illite_gpm_enable_clear,synth_cells,84101
-illite_gpm_enable_clear,timed_endpoints,98952
-illite_gpm_enable_clear,wire_length_um,1.04287e+06
+illite_gpm_enable_clear,power_mw,196.928
+illite_gpm_enable_clear,setup_slack_ns,0.073604
+illite_gpm_enable_clear,synth_cells,91368
+illite_gpm_enable_clear,timed_endpoints,99072
+illite_gpm_enable_clear,wire_length_um,1.06792e+06
 illite_gpm_l8,bench_cycles_per_cu32,64
 illite_gpm_l8,bench_cycles_per_cu8,16
 illite_gpm_l8,bench_lanes,8
@@ -79,16 +79,16 @@ illite_gpm_l8_revision_1,wire_length_um,763674
 illite_gpm_revision_1,bench_cycles_per_cu32,32
 illite_gpm_revision_1,bench_cycles_per_cu8,8
 illite_gpm_revision_1,bench_lanes,16
-illite_gpm_revision_1,cell_area_um2,15612.7
+illite_gpm_revision_1,cell_area_um2,16236
 illite_gpm_revision_1,core_area_um2,67649.3
 illite_gpm_revision_1,die_area_um2,70043.7
-illite_gpm_revision_1,excepted_endpoints,38036
+illite_gpm_revision_1,excepted_endpoints,38084
 illite_gpm_revision_1,exceptions,13
-illite_gpm_revision_1,hold_slack_ns,0.007504
+illite_gpm_revision_1,hold_slack_ns,0.00583
 illite_gpm_revision_1,max_delays_ns,10.709
 illite_gpm_revision_1,period_ns,0.709
-illite_gpm_revision_1,power_mw,195.732
-illite_gpm_revision_1,setup_slack_ns,0.021178
-illite_gpm_revision_1,synth_cells,85446
-illite_gpm_revision_1,timed_endpoints,98950
-illite_gpm_revision_1,wire_length_um,1.0427e+06
+illite_gpm_revision_1,power_mw,196.927
+illite_gpm_revision_1,setup_slack_ns,0.073604
+illite_gpm_revision_1,synth_cells,89974
+illite_gpm_revision_1,timed_endpoints,99070
+illite_gpm_revision_1,wire_length_um,1.06783e+06
