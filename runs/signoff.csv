@@ -31,6 +31,38 @@ illite_gpm_1500,setup_slack_ns,0.031604
 illite_gpm_1500,synth_cells,90495
 illite_gpm_1500,timed_endpoints,99070
 illite_gpm_1500,wire_length_um,1.06783e+06
+illite_gpm_1500_enable_clear,bench_cycles_per_cu32,32
+illite_gpm_1500_enable_clear,bench_cycles_per_cu8,8
+illite_gpm_1500_enable_clear,bench_lanes,16
+illite_gpm_1500_enable_clear,cell_area_um2,16236
+illite_gpm_1500_enable_clear,core_area_um2,67649.3
+illite_gpm_1500_enable_clear,die_area_um2,70043.7
+illite_gpm_1500_enable_clear,excepted_endpoints,38084
+illite_gpm_1500_enable_clear,exceptions,13
+illite_gpm_1500_enable_clear,hold_slack_ns,0.005804
+illite_gpm_1500_enable_clear,max_delays_ns,10.667
+illite_gpm_1500_enable_clear,period_ns,0.667
+illite_gpm_1500_enable_clear,power_mw,204.714
+illite_gpm_1500_enable_clear,setup_slack_ns,0.031604
+illite_gpm_1500_enable_clear,synth_cells,91368
+illite_gpm_1500_enable_clear,timed_endpoints,99072
+illite_gpm_1500_enable_clear,wire_length_um,1.06792e+06
+illite_gpm_1500_revision_1,bench_cycles_per_cu32,32
+illite_gpm_1500_revision_1,bench_cycles_per_cu8,8
+illite_gpm_1500_revision_1,bench_lanes,16
+illite_gpm_1500_revision_1,cell_area_um2,16236
+illite_gpm_1500_revision_1,core_area_um2,67649.3
+illite_gpm_1500_revision_1,die_area_um2,70043.7
+illite_gpm_1500_revision_1,excepted_endpoints,38084
+illite_gpm_1500_revision_1,exceptions,13
+illite_gpm_1500_revision_1,hold_slack_ns,0.00583
+illite_gpm_1500_revision_1,max_delays_ns,10.667
+illite_gpm_1500_revision_1,period_ns,0.667
+illite_gpm_1500_revision_1,power_mw,204.713
+illite_gpm_1500_revision_1,setup_slack_ns,0.031604
+illite_gpm_1500_revision_1,synth_cells,89974
+illite_gpm_1500_revision_1,timed_endpoints,99070
+illite_gpm_1500_revision_1,wire_length_um,1.06783e+06
 illite_gpm_enable_clear,bench_cycles_per_cu32,32
 illite_gpm_enable_clear,bench_cycles_per_cu8,8
 illite_gpm_enable_clear,bench_lanes,16
