@@ -95,19 +95,38 @@ illite_gpm_l8,setup_slack_ns,0.031192
 illite_gpm_l8,synth_cells,68704
 illite_gpm_l8,timed_endpoints,79310
 illite_gpm_l8,wire_length_um,780364
-illite_gpm_l8_revision_1,cell_area_um2,11963.2
+illite_gpm_l8_enable_clear,bench_cycles_per_cu32,64
+illite_gpm_l8_enable_clear,bench_cycles_per_cu8,16
+illite_gpm_l8_enable_clear,bench_lanes,8
+illite_gpm_l8_enable_clear,cell_area_um2,12165.1
+illite_gpm_l8_enable_clear,core_area_um2,62283.9
+illite_gpm_l8_enable_clear,die_area_um2,64586.8
+illite_gpm_l8_enable_clear,excepted_endpoints,30168
+illite_gpm_l8_enable_clear,exceptions,13
+illite_gpm_l8_enable_clear,hold_slack_ns,0.007482
+illite_gpm_l8_enable_clear,max_delays_ns,10.709
+illite_gpm_l8_enable_clear,period_ns,0.709
+illite_gpm_l8_enable_clear,power_mw,194.139
+illite_gpm_l8_enable_clear,setup_slack_ns,0.031192
+illite_gpm_l8_enable_clear,synth_cells,68667
+illite_gpm_l8_enable_clear,timed_endpoints,79312
+illite_gpm_l8_enable_clear,wire_length_um,780447
+illite_gpm_l8_revision_1,bench_cycles_per_cu32,64
+illite_gpm_l8_revision_1,bench_cycles_per_cu8,16
+illite_gpm_l8_revision_1,bench_lanes,8
+illite_gpm_l8_revision_1,cell_area_um2,12165.1
 illite_gpm_l8_revision_1,core_area_um2,62283.9
 illite_gpm_l8_revision_1,die_area_um2,64586.8
-illite_gpm_l8_revision_1,excepted_endpoints,30120
+illite_gpm_l8_revision_1,excepted_endpoints,30168
 illite_gpm_l8_revision_1,exceptions,13
-illite_gpm_l8_revision_1,hold_slack_ns,0.007776
+illite_gpm_l8_revision_1,hold_slack_ns,0.007482
 illite_gpm_l8_revision_1,max_delays_ns,10.709
 illite_gpm_l8_revision_1,period_ns,0.709
-illite_gpm_l8_revision_1,power_mw,194.006
-illite_gpm_l8_revision_1,setup_slack_ns,0.022232
-illite_gpm_l8_revision_1,synth_cells,64359
-illite_gpm_l8_revision_1,timed_endpoints,79190
-illite_gpm_l8_revision_1,wire_length_um,763674
+illite_gpm_l8_revision_1,power_mw,194.138
+illite_gpm_l8_revision_1,setup_slack_ns,0.031192
+illite_gpm_l8_revision_1,synth_cells,68655
+illite_gpm_l8_revision_1,timed_endpoints,79310
+illite_gpm_l8_revision_1,wire_length_um,780365
 illite_gpm_revision_1,bench_cycles_per_cu32,32
 illite_gpm_revision_1,bench_cycles_per_cu8,8
 illite_gpm_revision_1,bench_lanes,16
