@@ -980,9 +980,10 @@ via layers differ only on the rerouted nets, together with the netlist and the
 parasitics of the changed layout. Pins, outline and abstract stay as released.
 The change's record in ``runs/`` lists the nets rerouted, the spares used and
 the slack before and after, and INFO.REVISION reads the revision that the
-change sets, so software can tell the revisions apart. The timing models of a
-changed layout are not yet written by the stage, and the top must time the
-change with the delivered netlist and parasitics until they are.
+change sets, so software can tell the revisions apart. The stage ends with the
+changed layout's hand-off views under the product's cell name (GDS, LEF,
+Liberty, netlist, parasitics and constraints, one functional file per grade),
+read back by the same views check as the release's.
 
 
 Release 1.3
@@ -1035,3 +1036,7 @@ run 53, with the outlines and pins of release 1.2. The integrator times the 1.5 
 
 The descriptor and result ports answer one edge later in the cases that the interface names, and
 INFO reads 0x0010_1010 and 0x0010_1008.
+
+Both metal-only changes, ``revision_1`` (INFO.REVISION 0x11) and ``enable_clear``, are qualified on
+these layouts by whole sign-off runs at both grades and on the derivative (records 60 to 65). Each
+keeps the release layout's slack at SS, and its hold changes by no more than 1.8 ps at any corner.

@@ -29,8 +29,8 @@ Release notes
    * - 1.3
      - 0dac59f
      - 51 (``illite_gpm`` and ``illite_gpm_1500``), 53 (``illite_gpm_l8``)
-     - ``illite_gpm_1500``: 54 (whole run); ``illite_gpm``: 55 (whole run); ``illite_gpm_l8``: 56
-       (whole run); release runs as the README gives them
+     - ``illite_gpm_1500``: 54 (whole run), 57 (release run); ``illite_gpm``: 55, 58;
+       ``illite_gpm_l8``: 56, 59; metal-only changes: 60 to 65
 
 A release is named by the commit at which its release runs ran. The repository keeps no tags.
 
@@ -47,6 +47,8 @@ products read INFO.REVISION 0x10, so INFO reads 0x0010_1010 and 0x0010_1008.
   1.91% at TT.
 * ``illite_gpm``, record 55: setup +73.6 ps, hold +5.8 ps, 196.9 mW, drop 1.77% and 1.81%.
 * ``illite_gpm_l8``, record 56: setup +31.2 ps, hold +7.5 ps, 194.1 mW, drop 2.03% and 2.25%.
+* The release runs ran at commit 0dac59f and read SIGNOFF PASS with the release bars, 29 checks
+  passed and 18 of 18 recorded figures matched in each (records 57, 58 and 59).
 
 Changes from release 1.2:
 
@@ -70,6 +72,16 @@ Changes from release 1.2:
 * The rank clock-gate proofs follow the product's lane count, the lane proof gains a run for
   mutant 91, and ``make prove-compare`` and ``make prove-lane-stages`` prove the restructured
   modules equal to the plain ones.
+
+After the release commit, with no change to an input of the flow or of the sign-off runs:
+
+* Both metal-only changes were signed off on the release 1.3 layouts in whole runs with
+  ``--record``, at both grades on the 16-lane layout and on the derivative (records 60 to 65).
+* The test command no longer passes the 16-lane core period to the derivative's steps (7cf59b6).
+* The Makefile pins the thread counts of the derivative (six) and of the metal-only stage (four),
+  the counts at which the release layouts were made (26b87f9).
+* The lane proof reduces its miter with ABC's sequential equivalence flow before ``pdr``, and so
+  proves mutant 91 on the committed RTL (07a8ab8).
 
 Release 1.2
 -----------

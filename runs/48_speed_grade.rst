@@ -91,9 +91,9 @@ Records 54 to 56 are whole sign-off runs with ``--record``, made one after the o
 working copy on one build made by ``make`` from the committed sources: ``illite_gpm_1500`` (run 51
 at 667 ps), ``illite_gpm`` (run 51 at 709 ps, the same GDS, netlist and parasitics) and
 ``illite_gpm_l8`` (run 53). All three read SIGNOFF PASS with 29 checks. The release runs are named
-in the README: records 57 (``illite_gpm_1500``) and 58 (``illite_gpm``) at commit 0dac59f in a
-clean clone, both SIGNOFF PASS with 18 of 18 recorded figures matched. The derivative's release run
-was not made for lack of time.
+in the README: records 57 (``illite_gpm_1500``), 58 (``illite_gpm``) and 59 (``illite_gpm_l8``)
+at commit 0dac59f in a clean clone, each SIGNOFF PASS with 18 of 18 recorded figures matched. Record
+59 ran later than the other two, at 4 cores, in 58 minutes.
 
 .. code-block:: text
 
@@ -204,9 +204,99 @@ Metal-only changes on the release 1.3 layouts
 ---------------------------------------------
 
 ``make eco-metal`` applied both changes to both layouts. ``revision_1`` now sets REVISION 0x11 by a
-define override and reroutes one net; ``enable_clear`` reroutes 12 nets. Each change ends with its
-hand-off views, read back (21 checks on the 16-lane layout). The stage's timing report gives 709
-and 667 ps on the 16-lane layout, with slack equal before and after. Six partial sign-off runs
-(lock, design, bench, frozen, goals, equiv, placement, slack, electrical) passed every group that
-ran, for each change at 709 and 667 ps on the 16-lane layout and at 709 ps on the derivative. The
-whole runs were not made, for time, and stay listed.
+define override and reroutes one net, and ``enable_clear`` reroutes 12 nets. Each change ends with
+its hand-off views, read back (21 checks on the 16-lane layout). The stage's timing report gives 709
+and 667 ps on the 16-lane layout, with slack equal before and after.
+
+Records 60 to 65 are whole sign-off runs of the changed layouts with ``--record``, two at a time at
+4 cores each, in this working copy. They were made after the release commit, on the build from which
+records 54 to 59 were made. Each reads SIGNOFF PASS with 29 checks, and its frozen check compares the
+change with the release layout of its product.
+
+.. list-table:: Metal-only changes, whole sign-off runs
+   :header-rows: 1
+
+   * - record
+     - change and configuration
+     - setup at SS, TT, FF (ps)
+     - hold at SS, TT, FF (ps)
+     - power (mW)
+     - nets rerouted
+     - mutants, control
+   * - 60
+     - ``revision_1``, ``illite_gpm`` (709 ps)
+     - +73.6, +169.6, +199.9
+     - +16.4, +11.6, +5.8
+     - 196.9
+     - 1
+     - 28 of 30, 19 of 20
+   * - 61
+     - ``revision_1``, ``illite_gpm_1500`` (667 ps)
+     - +31.6, +127.6, +157.9
+     - +16.4, +11.6, +5.8
+     - 204.7
+     - 1
+     - 28 of 30, 19 of 20
+   * - 62
+     - ``revision_1``, ``illite_gpm_l8``
+     - +31.2, +153.5, +197.1
+     - +26.6, +16.5, +7.5
+     - 194.1
+     - 1
+     - 28 of 30, 18 of 20
+   * - 63
+     - ``enable_clear``, ``illite_gpm`` (709 ps)
+     - +73.6, +169.8, +200.0
+     - +18.1, +11.4, +5.8
+     - 196.9
+     - 12
+     - 28 of 30, 19 of 20
+   * - 64
+     - ``enable_clear``, ``illite_gpm_1500`` (667 ps)
+     - +31.6, +127.8, +158.0
+     - +18.1, +11.4, +5.8
+     - 204.7
+     - 12
+     - 28 of 30, 19 of 20
+   * - 65
+     - ``enable_clear``, ``illite_gpm_l8``
+     - +31.2, +153.9, +197.0
+     - +26.6, +16.5, +7.5
+     - 194.1
+     - 12
+     - 28 of 30, 18 of 20
+
+No run added, moved, removed or resized a cell, and setup at SS equals the release layout's in
+every run. The mutant runs draw the survivors of the base runs: 4, 30 and the control 97 on 16
+lanes, and on the derivative 4, 29 and the controls 95 and 96, as release run 59 did. Control 96 is
+lane 3's last-beat bit stuck at 0, which ``make prove-lane-mutant`` proves.
+
+.. code-block:: text
+
+   SIGNOFF PASS illite_gpm_revision_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS illite_gpm_1500_revision_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS illite_gpm_enable_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS illite_gpm_1500_enable_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS illite_gpm_l8_revision_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS illite_gpm_l8_enable_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The layouts of these runs were made at four threads. A rebuild of ``enable_clear`` on the 16-lane
+layout by ``make`` at that count, in a scratch folder, gave the same edits and the same final DEF.
+Since then the Makefile pins the stage at four threads and the derivative at six, the count of run
+53. A scratch rebuild of the derivative at eight threads gave the same netlist and routed DEF as run
+53, while its scan enable repair and the metal-only stage were not tried at eight.
+
+Test command
+------------
+
+The test command failed at the first submission of release 1.3. The disk was full, and behind that
+the derivative's steps took ``CORE_PERIOD_PS = 667`` exported by the calling make, so the derivative
+was synthesized at 667 ps (68,930 cells against 68,732) and its placement stopped in the spare plan:
+
+.. code-block:: text
+
+   Error: place.tcl, 32 fabric register u_config.u_slave.weight_rdata\[18\]$_DFFE_PP_ is beyond the reach of every cluster
+
+The ci target now unsets the period and the thread count, and a step checks that the derivative's
+period file reads 709 (seen failing on the build that leaked). From a clean clone of 7cf59b6, with
+an empty HOME and a plain system PATH, its 24 steps passed in 17 minutes 57 seconds.

@@ -634,6 +634,96 @@ The runs used these netlists, as the RTL changed between them:
      - 0
      - 
      - `48 <48_speed_grade.rst>`_
+   * - 57
+     - 7
+     - release run of run 51 as illite_gpm_1500 at 0dac59f, SIGNOFF PASS, 18 of 18 recorded figures
+     - 31.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 58
+     - 7
+     - release run of run 51 as illite_gpm at 0dac59f, SIGNOFF PASS, 18 of 18 recorded figures
+     - 73.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 59
+     - L8c
+     - release run of run 53 at 0dac59f, SIGNOFF PASS, 18 of 18 recorded figures
+     - 31.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 60
+     - 7
+     - revision_1 on run 51 as illite_gpm, one net, whole sign-off run, SIGNOFF PASS
+     - 73.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 61
+     - 7
+     - revision_1 on run 51 as illite_gpm_1500, whole sign-off run, SIGNOFF PASS
+     - 31.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 62
+     - L8c
+     - revision_1 on run 53, whole sign-off run, SIGNOFF PASS
+     - 31.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 63
+     - 7
+     - enable_clear on run 51 as illite_gpm, twelve nets, whole sign-off run, SIGNOFF PASS
+     - 73.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 64
+     - 7
+     - enable_clear on run 51 as illite_gpm_1500, whole sign-off run, SIGNOFF PASS
+     - 31.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
+   * - 65
+     - L8c
+     - enable_clear on run 53, whole sign-off run, SIGNOFF PASS
+     - 31.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 
+     - `48 <48_speed_grade.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.

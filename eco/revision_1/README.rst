@@ -30,3 +30,5 @@ Results
 Release 1.2 had this change as a patch of the RTL and the bench that took REVISION from 0 to 1. The
 spares used, the nets rerouted, the frozen check and the slack and insertion delay before and after,
 on the layouts of release 1.2, are in the run record ``runs/43_metal_changes.rst``.
+On the layouts of release 1.3 the change's whole sign-off runs at both grades and on the
+derivative are records 60 to 62 in ``runs/48_speed_grade.rst``.
