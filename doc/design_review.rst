@@ -10,7 +10,8 @@ Findings P1 to P5 were worked against a plan to gate the SRAM clocks for power,
 which was withdrawn, and findings G1 to G5 against the 1.5 GHz speed grade of
 release 1.3 (that review numbered them S1 to S5, names that the first review's
 findings already hold here). Each one was fixed in the architecture or settled in the specification,
-and no requirement was eased. The table gives each case with its fix and the
+and no requirement was eased. Finding T1 is a survivor of the mutant runs of
+release 1.3, answered by a bench case. The table gives each case with its fix and the
 run or figure that covers it.
 
 Testbench runs are named by their ``+test`` argument. Every bench run named
@@ -460,7 +461,8 @@ in ``tb/illite_gpm_tb.sv`` and says what the run does.
      - A change folder may carry define overrides that the stage merges into
        its copy's description. ``revision_1`` sets 0x11, one bit.
      - ``make eco-metal ECO=revision_1`` on the release 1.3 16-lane layout: one
-       net rerouted. Its whole sign-off run was not made (see the README).
+       net rerouted. Its whole sign-off runs read SIGNOFF PASS at 709 and
+       667 ps (records 60 and 61) and on the derivative (record 62).
    * - G5
      - Every 16-lane metal change includes only the 709 ps limits, so a fix on
        spare cells could pass at 709 ps and miss at 667 ps.
@@ -468,8 +470,28 @@ in ``tb/illite_gpm_tb.sv`` and says what the run does.
      - Each 16-lane change has a second configuration with the 1.5 GHz limits
        and the 667 ps constraints, and the stage's timing report gives both
        periods.
-     - The stage's timing report of both changes at 709 and 667 ps. Their
-       whole sign-off runs at both grades were not made (see the README).
+     - The stage's timing report of both changes at 709 and 667 ps, and their
+       whole sign-off runs at both grades, each SIGNOFF PASS: ``revision_1``
+       in records 60 and 61, ``enable_clear`` in records 63 and 64.
+
+   * - T1
+     - Mutant 30 of the 16-lane runs (29 of the derivative's), the compare of
+       key bits 6 to 3 stuck at 0 in the element of sort layer 2, channel 3,
+       survived every bench run of release 1.3. The only tie case gives every
+       mode the same cost, so no element met two keys that agree above bit 6
+       in the order that it has to swap, and the tie rule was not tested
+       against a swap.
+     - moderate
+     - Bench case ``near_ties`` (``tests/cases``, run ``cases``): 224 CUs of
+       8x8 and 32x32 whose costs tie or differ by one to a few LSBs, in
+       orders that make every element of the sort, merge and keep networks
+       swap keys that agree above bit 6, with each CU's index chosen where a
+       fault in that compare changes the result.
+     - ``make test-model`` checks the case's reach on a model of the networks
+       and that the old tie case misses the fault. A build of the bench on
+       the mutated RTL of the release 1.3 runs fails ``cases`` with mutant 30
+       (16 lanes) and 29 (eight lanes) on, and passes with none. The whole
+       runs of release 1.3.1 give the mutant verdicts (see the README).
 
 Two budgets were found tight without a failing case. Insertion delay across the
 360 um outline was estimated at 363 to 405 ps with OCV, so the clock tree uses

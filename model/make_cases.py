@@ -198,11 +198,149 @@ def case_ties(rng):
     return table, units
 
 
+# near ties: costs that tie or differ in their lowest bits, in orders that make the rank's
+# compare-exchange elements swap keys that agree above bit 6
+
+NEAR_SHAPES = (0, 10)            # 8x8 and 32x32, which rank in 8 and 32 cycles with 16 lanes
+NEAR_UNITS = {0: 160, 10: 64}    # at most this many CUs of each shape
+NEAR_CANDIDATES = 2000           # candidate CUs tried for each shape
+NEAR_IDLE = 300                  # candidates in a row that show nothing new end the search
+NEAR_SHARE_MAX = 511             # most that one quiet position adds to the offset
+NEAR_MASK = 12                   # code that keeps the other groups' modes behind one group or two
+
+
+def near_columns(rng, shape):
+    """Patterns of small costs over the 64 modes, and masks that move all but some groups of 16 back."""
+    patterns = [
+        [3 - (mode % 16) // 4 for mode in range(gm.MODES)],   # falling within each group of 16
+        [15 - mode // 4 for mode in range(gm.MODES)],         # falling by one every four modes
+        [3 - mode // 16 for mode in range(gm.MODES)],         # falling from group to group
+    ]
+    patterns += [[1 - ((mode >> bit) & 1) for mode in range(gm.MODES)] for bit in range(6)]
+    masks = [[0 if mode // 16 == group else NEAR_MASK for mode in range(gm.MODES)] for group in range(4)]
+    if shape != 0:
+        masks += [[0 if mode // 16 in pair else NEAR_MASK for mode in range(gm.MODES)]
+                  for pair in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))]
+    while len(patterns) + len(masks) < gm.template_length(shape):
+        kind = len(patterns) % 3
+        if kind == 0:
+            patterns.append([rng.getrandbits(1) for _ in range(gm.MODES)])
+        elif kind == 1:
+            patterns.append([rng.randrange(4) for _ in range(gm.MODES)])
+        else:
+            values = [rng.randrange(3) for _ in range(4)]
+            patterns.append([values[mode % 4] for mode in rng.sample(range(gm.MODES), gm.MODES)])
+    return patterns, masks
+
+
+def near_table(rng):
+    # one column of codes per template position, patterns first and masks last; an active position adds
+    # its code to the cost
+    table = [[[0] * gm.template_length(shape) for _ in range(gm.MODES)] for shape in range(gm.SHAPES)]
+    for shape in NEAR_SHAPES:
+        patterns, masks = near_columns(rng, shape)
+        columns = patterns + masks
+        for mode in range(gm.MODES):
+            table[shape][mode] = [column[mode] for column in columns]
+    return table
+
+
+def near_fill(rng, shape, active, offset):
+    # an active position blends to 512 + s + code against a reconstruction of 512 + s, so it adds the
+    # code; every other position blends to the same value for all codes and adds a share of the offset
+    length = gm.template_length(shape)
+    quiet = [position for position in range(length) if position not in active]
+    shares = [offset // len(quiet)] * len(quiet)
+    for position in range(offset % len(quiet)):
+        shares[position] += 1
+    for _ in range(4 * len(quiet)):
+        give, take = rng.sample(range(len(quiet)), 2)
+        amount = rng.randrange(0, min(shares[give], NEAR_SHARE_MAX - shares[take]) + 1)
+        shares[give] -= amount
+        shares[take] += amount
+    share = dict(zip(quiet, shares))
+    p0, p1, recon = [], [], []
+    for position in range(length):
+        if position in active:
+            s = rng.randrange(-512, 497)
+            p0.append(16 * s + 128)
+            p1.append(16 * s)
+            recon.append(512 + s)
+        else:
+            v = rng.randrange(-512, 512)
+            level = v + 512
+            target = level + share[position] if level < gm.SAMPLE_MID else level - share[position]
+            assert 0 <= target <= gm.SAMPLE_MAX
+            p0.append(16 * v)
+            p1.append(16 * v)
+            recon.append(target)
+    return p0, p1, recon
+
+
+def near_units(rng, table, shape):
+    import rank_network as rn
+    remaining = set(rn.faults())
+    near_swaps = set()
+    chosen = []
+    length = gm.template_length(shape)
+    idle = 0
+    for _ in range(NEAR_CANDIDATES):
+        if len(chosen) == NEAR_UNITS[shape] or not remaining or idle == NEAR_IDLE:
+            break
+        masks = 4 if shape == 0 else 10
+        active = set(rng.sample(range(length - masks), rng.choice((1, 1, 2))))
+        if rng.getrandbits(1):
+            active.add(length - masks + rng.randrange(masks))
+        offset = 4 * rng.randrange((length - len(active)) * NEAR_SHARE_MAX // 4)
+        costs = [offset + sum(table[shape][mode][position] for position in active) for mode in range(gm.MODES)]
+        pairs = {}
+        new_swaps = set()
+
+        def seen(name, a, b):
+            pairs[name] = (a, b)
+            if b < a and rn.agree_above_bit_6(a, b) and name not in near_swaps:
+                new_swaps.add(name)
+
+        good = rn.rank(costs, seen=seen)
+        shown = {}
+        for fault in remaining:
+            if rn.activated(fault, *pairs[fault[0]]):
+                bad = rn.rank(costs, fault)
+                for entry in range(gm.KEPT):
+                    if bad[entry] != good[entry]:
+                        shown.setdefault(entry, set()).add(fault)
+        best = max(shown, key=lambda entry: (len(shown[entry]), -entry), default=None)
+        if best is None and not new_swaps:
+            idle += 1
+            continue
+        idle = 0
+        index = best if best is not None else rng.randrange(gm.KEPT)
+        remaining -= shown.get(index, set())
+        near_swaps |= new_swaps
+        chosen.append((shape, index, active, offset))
+    return chosen, remaining, near_swaps
+
+
+def case_near_ties(rng):
+    table = near_table(rng)
+    plan = []
+    for shape in NEAR_SHAPES:
+        chosen, _, _ = near_units(rng, table, shape)
+        plan += chosen
+    rng.shuffle(plan)
+    units = make_units(rng, [shape for shape, _, _, _ in plan], [index for _, index, _, _ in plan],
+                       lambda rng, shape: (None, None, None))
+    for unit, (shape, index, active, offset) in zip(units, plan):
+        unit.p0, unit.p1, unit.recon = near_fill(rng, shape, active, offset)
+    return table, units
+
+
 CASES = {
     "gpm_mixed": (0x6A11, case_gpm_mixed),
     "shapes_all": (0x5A4E, case_shapes_all),
     "extremes": (0xE8E7, case_extremes),
     "ties": (0x71E5, case_ties),
+    "near_ties": (0x4E71, case_near_ties),
 }
 
 

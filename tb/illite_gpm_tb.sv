@@ -1505,6 +1505,7 @@ module illite_gpm_tb;
     run_case("shapes_all");
     run_case("extremes");
     run_case("ties");
+    run_case("near_ties");
   endtask
 
   // 64x64 and 8x8 in turn

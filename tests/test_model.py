@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import gpm_model as gm  # noqa: E402
 
-CASES = ("gpm_mixed", "shapes_all", "extremes", "ties")
+CASES = ("gpm_mixed", "shapes_all", "extremes", "ties", "near_ties")
 
 
 # blend rounding
@@ -301,7 +301,7 @@ def test_case_file_format(name):
     assert lines.pop() == ""
     assert all(0 < len(line) <= 64 for line in lines)
     image, records = gm.parse_case("\n".join(lines))
-    assert len(records) == int(lines[0], 16) < 60
+    assert len(records) == int(lines[0], 16) < (256 if name == "near_ties" else 60)
     assert all(not expected >> 15 for _, _, expected in records)
     indices = {unit.index for _, unit, _ in records}
     if name != "ties":
@@ -316,6 +316,33 @@ def test_case_coverage():
     assert max(code for modes in table for codes in modes for code in codes) == 15
     table = gm.unpack_weights(records["gpm_mixed"][0])
     assert table == gm.gpm_weight_table()
+
+
+# The near-tie case must make every compare-exchange element of the rank swap keys that agree above bit 6,
+# and show at its entry the compare of bits 6 to 3 stuck at 0 in sort layer 2, channel 3 (mutant 30 of the
+# 16-lane runs, 29 of the derivative's), which the all-equal ties case cannot.
+SURVIVOR_30 = ("sort.2.3", "less", 4, 0)
+
+
+def near_tie_coverage(name):
+    import rank_network as rn
+    image, records = gm.parse_case((ROOT / "tests" / "cases" / f"{name}.hex").read_text())
+    return rn.coverage(gm.unpack_weights(image), [unit for _, unit, _ in records])
+
+
+def test_near_ties_reach_every_element():
+    import rank_network as rn
+    shown, swaps = near_tie_coverage("near_ties")
+    assert swaps == set(rn.NAMES)
+    assert SURVIVOR_30 in shown
+    assert len(shown) >= 900
+
+
+def test_ties_case_misses_survivor_30():
+    # the coverage check fails on the old tie case, whose equal costs never make an element swap
+    shown, swaps = near_tie_coverage("ties")
+    assert SURVIVOR_30 not in shown
+    assert not any(name.startswith("sort.2.3") for name in swaps)
 
 
 def test_check_command_passes():
