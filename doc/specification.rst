@@ -1164,7 +1164,11 @@ The rules are these:
 * A used spare flop is clocked from a leaf net of its domain that the clock
   port reaches through buffers alone, never from a gated branch. It takes its
   domain's synchronous reset through spare gates. A ``fabric_clk`` register
-  must use a flop of the east strip.
+  takes the nearest free ``flop_fabric`` spare to the logic that it joins,
+  wherever it lies: every east strip cluster holds one, and the clusters that
+  the placement stage gives one more in the lane 1 channel and the middle row
+  (section Spare cells) hold the others. On both release 1.3 layouts
+  ``enable_clear`` takes an east strip flop.
 * Only the touched nets are routed. The router otherwise moves neighbouring
   wires and clock trunks, so it runs in a scratch session in which every other
   net is held as special wiring, and the touched nets' new wiring is spliced
@@ -1232,8 +1236,11 @@ by 39.9 to 61.9 ps at SS. Six lead by less than 50 ps, the least being
 (44.7 and 46.9 ps). The arrival at the registers at each corner, as the
 sign-off timing reports it, is given in the integration notes.
 
-``fabric_clk`` enters on the east edge and clocks only the east strip's
-configuration logic, 190 registers behind two levels of buffers.
+``fabric_clk`` enters on the east edge and clocks the configuration logic, the
+AHB-Lite slave and the fabric side of the weight bridge: 190 registers behind
+two levels of buffers. This logic is not fenced, and on layout runs 51 and 53
+the placer spreads it from about x = 243 um, in and beside the lane 1 channel,
+to the east strip (section Spare cells).
 
 Speed grades
 ------------

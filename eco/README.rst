@@ -159,7 +159,8 @@ in the RTL hierarchy, because synthesis keeps their names (``u_config.u_slave.en
    * - ``and2``, ``or2``, ``xnor2``
      - NAND2, NOR2 or XOR2 and an INV
    * - ``flop(CLOCK, D)``
-     - the SDFHx1 of the clock's domain (``flop_core`` or, in the east strip only, ``flop_fabric``)
+     - the nearest free SDFHx1 of the clock's domain (``flop_core``, or ``flop_fabric`` in an east strip
+       cluster or one of the lane 1 channel and middle row clusters that the placement stage gave one)
 
 No tool computes the recipe. Sign-off proves it, since the equivalence check compares the changed
 layout with the netlist synthesized from the patched RTL.

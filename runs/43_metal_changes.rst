@@ -71,7 +71,8 @@ The change clears CTRL.ENABLE at the ``fabric_clk`` edge after STATUS.CORE_RESET
      - ENABLE's new next state, the old one ANDed with ``rise_n``
 
 The AHB-Lite slave's logic lies in the lane 1 channel on this layout, so the gates came from the
-nearest lane 1 cluster and the flop from the east strip, which holds every ``fabric_clk`` spare flop.
+nearest lane 1 cluster and the flop from the east strip, which on the release 1.2 layout held every
+``fabric_clk`` spare flop.
 Twelve nets were routed again: the six new nets, the three existing nets that the gates read or
 feed (``_018256_``, ``_021333_``, ``_077898_``), the clock leaf and the tie nets of the two
 clusters.

@@ -5,7 +5,9 @@ After this change, CTRL.ENABLE is cleared at the ``fabric_clk`` edge after STATU
 so a core reset also disarms the unit until software writes ENABLE again. Without it, ENABLE stays 1
 across a core reset, and the core starts CUs on whatever the host offers as soon as the reset ends,
 before software has seen the reset and restored its descriptors. The change is small and lies in the
-fabric domain, where the east strip holds fabric spare flops. It uses a spare flop whose synchronous
+fabric domain, whose logic spreads from the lane 1 channel to the east strip, and every east strip
+cluster and a few clusters of the lane 1 channel and middle row hold fabric spare flops. On both
+release 1.3 layouts the mapper takes an east strip flop. It uses a spare flop whose synchronous
 reset is made of spare gates, two kinds of spare gate and a composed AND, so it qualifies the
 metal-only stage for logic changes.
 
