@@ -153,6 +153,8 @@ views-self-test: $(VIEW_CHECKED)
 
 # worst paths by class and the SRAM timing of a whole sign-off run, setup at SS and hold at FF
 SIGNOFF_RUN ?= build/signoff/$(CELL)
+# the number of the sign-off record that SIGNOFF_RUN made, named in the document; the script fails without it
+PATHS_RECORD ?=
 PATHS_DIR ?= $(BUILD)/paths
 PATHS_THREADS ?= 2
 
@@ -164,7 +166,8 @@ paths:
 	    $(PNR_PYTHON) -threads $(PATHS_THREADS) scripts/worst_paths.tcl > $(PATHS_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(PATHS_DIR)/$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/path_classes.py --slow $(PATHS_DIR)/SS --fast $(PATHS_DIR)/FF --output $(PATHS_DIR)/worst_paths.rst
+	$(PYTHON) scripts/path_classes.py --slow $(PATHS_DIR)/SS --fast $(PATHS_DIR)/FF --output $(PATHS_DIR)/worst_paths.rst \
+	  --record $(PATHS_RECORD)
 
 # every core_clk setup endpoint below ENDPOINTS_BOUND_PS at SS, by class, on the sign-off run's own session
 ENDPOINTS_BOUND_PS ?= 42
