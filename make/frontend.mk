@@ -169,6 +169,16 @@ paths:
 	$(PYTHON) scripts/path_classes.py --slow $(PATHS_DIR)/SS --fast $(PATHS_DIR)/FF --output $(PATHS_DIR)/worst_paths.rst \
 	  --record $(PATHS_RECORD)
 
+# content hashes of the release layout and of each metal-only change built on it, to compare a rebuild
+# with a released layout (a GDS is hashed with its write dates set to zero)
+.PHONY: layout-hashes layout-hash-self-test
+layout-hashes:
+	$(PYTHON) scripts/layout_hash.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds \
+	  $(foreach folder,$(wildcard $(BUILD)/eco_metal/*),$(folder)/final.def $(folder)/final.gds)
+
+layout-hash-self-test:
+	$(PYTHON) scripts/layout_hash.py --self-test
+
 # every core_clk setup endpoint below ENDPOINTS_BOUND_PS at SS, by class, on the sign-off run's own session
 ENDPOINTS_BOUND_PS ?= 42
 .PHONY: endpoints

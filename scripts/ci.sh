@@ -43,6 +43,7 @@ step equivalence-layout make equiv-layout
 step lane-stages make prove-lane-stages
 step compare-exchange make prove-compare prove-compare-self-test
 step eco-metal-self-test make eco-metal-self-test
+step layout-hash-self-test make layout-hash-self-test
 
 # the eight-lane derivative: all bench runs at eight lanes, and its flow through placement
 step bench-l8 signoff run signoff/illite_gpm_l8.toml --only lock,design,bench -j 4 --out build/signoff/ci_l8
