@@ -153,7 +153,8 @@ views-self-test: $(VIEW_CHECKED)
 
 # worst paths by class and the SRAM timing of a whole sign-off run, setup at SS and hold at FF
 SIGNOFF_RUN ?= build/signoff/$(CELL)
-# the number of the sign-off record that SIGNOFF_RUN made, named in the document; the script fails without it
+# the number of the sign-off record that SIGNOFF_RUN made, named in the document with SIGNOFF_CONFIG, the
+# configuration that made it; the script fails without the record or when the configuration names another run
 PATHS_RECORD ?=
 PATHS_DIR ?= $(BUILD)/paths
 PATHS_THREADS ?= 2
@@ -167,7 +168,7 @@ paths:
 	    || { tail -20 $(PATHS_DIR)/$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/path_classes.py --slow $(PATHS_DIR)/SS --fast $(PATHS_DIR)/FF --output $(PATHS_DIR)/worst_paths.rst \
-	  --record $(PATHS_RECORD)
+	  --record $(PATHS_RECORD) --config $(SIGNOFF_CONFIG)
 
 # content hashes of the release layout and of each metal-only change built on it, to compare a rebuild
 # with a released layout (a GDS is hashed with its write dates set to zero)
