@@ -488,10 +488,9 @@ in ``tb/illite_gpm_tb.sv`` and says what the run does.
        swap keys that agree above bit 6, with each CU's index chosen where a
        fault in that compare changes the result.
      - ``make test-model`` checks the case's reach on a model of the networks
-       and that the old tie case misses the fault. A build of the bench on
-       the mutated RTL of the release 1.3 runs fails ``cases`` with mutant 30
-       (16 lanes) and 29 (eight lanes) on, and passes with none. The whole
-       runs of release 1.3.1 give the mutant verdicts (see the README).
+       and that the old tie case misses the fault. ``test=cases`` catches
+       mutant 30 in the release 1.3.1 runs of records 66 and 67 and mutant 29
+       in record 68.
 
 Two budgets were found tight without a failing case. Insertion delay across the
 360 um outline was estimated at 363 to 405 ps with OCV, so the clock tree uses

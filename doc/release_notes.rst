@@ -31,8 +31,62 @@ Release notes
      - 51 (``illite_gpm`` and ``illite_gpm_1500``), 53 (``illite_gpm_l8``)
      - ``illite_gpm_1500``: 54 (whole run), 57 (release run); ``illite_gpm``: 55, 58;
        ``illite_gpm_l8``: 56, 59; metal-only changes: 60 to 65
+   * - 1.3.1
+     - 07d4203
+     - 51 (``illite_gpm`` and ``illite_gpm_1500``), 53 (``illite_gpm_l8``), as 1.3
+     - release runs from an empty build folder: ``illite_gpm_1500`` 66, ``illite_gpm`` 67,
+       ``illite_gpm_l8`` 68; metal-only changes: 60 to 65 (the rebuilt layouts are the same)
 
 A release is named by the commit at which its release runs ran. The repository keeps no tags.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 (commit 07d4203) keeps release 1.3's layouts: layout run 51 for ``illite_gpm`` and
+``illite_gpm_1500``, layout run 53 for ``illite_gpm_l8``, and the metal-only changes of records 60 to
+65. INFO reads 0x0010_1010 and 0x0010_1008 as before. It is the release commit from which a clean
+clone with an empty build folder rebuilds every product at the thread counts at which its layouts
+were made.
+
+* Release runs from clean clones of 07d4203 with empty build folders, one after the other, each
+  SIGNOFF PASS with the release bars, 30 checks (the lock compared) and 18 of 18 recorded figures
+  matched, and the own checks passing:
+
+  * ``illite_gpm_1500``, record 66: setup +31.6 ps at SS, hold +5.8 ps at FF, 204.7 mW;
+  * ``illite_gpm``, record 67: setup +73.6 ps, hold +5.8 ps, 196.9 mW;
+  * ``illite_gpm_l8``, record 68: setup +31.2 ps, hold +7.5 ps, 194.1 mW.
+
+* ``make eco-metal`` rebuilt ``revision_1`` and ``enable_clear`` on both layouts. The rebuilt release
+  layouts and all four changed layouts equal, by content hash of their final DEF and GDS, those that
+  records 54 to 65 judged (``runs/66_release_1_3_1.rst``), so the metal-only records stand for 1.3.1.
+* Mutant 30 of the 16-lane runs and 29 of the derivative's are caught by the bench (``test=cases``)
+  in records 66, 67 and 68, and in the test command's mutant group. Survivor 4 and the control
+  survivors stay proved as before.
+
+Changes from release 1.3:
+
+* The bench's ``cases`` run reads a fifth case file, ``near_ties``: 224 CUs of 8x8 and 32x32 whose
+  costs tie or differ by one to a few LSBs in orders that make every compare-exchange element of the
+  rank swap keys that agree above bit 6 (finding T1 of the design review), written by
+  ``model/make_cases.py`` with a model of the rank's networks (``model/rank_network.py``) and checked against the reference model.
+* Synthesis and layout of the derivative take six threads and the metal-only stage four (26b87f9),
+  the counts at which layout run 53 and records 60 to 65 were made.
+* The test command no longer passes the 16-lane core period to the derivative's steps and checks that
+  the derivative took 709 ps (7cf59b6).
+* ``make prove-lane-mutant`` reduces the miter with a sequential equivalence pass before ``pdr`` and
+  proves mutant 91 on the committed RTL (07a8ab8).
+* The specification's clock and metal-only sections and the README place the ``fabric_clk`` logic as
+  runs 51 and 53 lay it out, from about x = 243 um to the east strip, and the metal-only rule takes
+  the nearest free fabric spare flop wherever it lies, as the mapper does.
+* The worst-path tables name their sign-off record, configuration and run folder relative to the
+  checkout.
+
+After the release commit, with no change to an input of the flow or of the sign-off runs:
+
+* ``scripts/layout_hash.py`` and ``make layout-hashes`` (a3242bc) compare rebuilt layouts with the
+  released ones, and the test command runs its self-test.
+* The worst-path generator takes the run's configuration (e69321e), and the tables were regenerated
+  from records 66, 67 and 68.
 
 Release 1.3
 -----------

@@ -92,7 +92,7 @@ working copy on one build made by ``make`` from the committed sources: ``illite_
 at 667 ps), ``illite_gpm`` (run 51 at 709 ps, the same GDS, netlist and parasitics) and
 ``illite_gpm_l8`` (run 53). All three read SIGNOFF PASS with 29 checks. The release runs are named
 in the README: records 57 (``illite_gpm_1500``), 58 (``illite_gpm``) and 59 (``illite_gpm_l8``)
-at commit 0dac59f in a clean clone, each SIGNOFF PASS with 18 of 18 recorded figures matched. Record
+at commit 0dac59f in a clean clone, each SIGNOFF PASS with 18 of 18 recorded figures matched. Release 1.3.1 rebuilt the same layouts from an empty build folder (records 66 to 68, ``66_release_1_3_1.rst``). Record
 59 ran later than the other two, at 4 cores, in 58 minutes.
 
 .. code-block:: text

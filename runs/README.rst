@@ -724,6 +724,36 @@ The runs used these netlists, as the RTL changed between them:
      - 0
      - 
      - `48 <48_speed_grade.rst>`_
+   * - 66
+     - 7
+     - release 1.3.1 run of run 51 as illite_gpm_1500 at 07d4203 from an empty build folder, SIGNOFF PASS, 18 of 18 recorded figures
+     - 31.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `66 <66_release_1_3_1.rst>`_
+   * - 67
+     - 7
+     - release 1.3.1 run of run 51 as illite_gpm at 07d4203 from an empty build folder, SIGNOFF PASS, 18 of 18
+     - 73.6
+     - 0
+     - 5.8
+     - 
+     - 0
+     - 
+     - `66 <66_release_1_3_1.rst>`_
+   * - 68
+     - L8c
+     - release 1.3.1 run of run 53 at 07d4203 from an empty build folder, SIGNOFF PASS, 18 of 18
+     - 31.2
+     - 0
+     - 7.5
+     - 
+     - 0
+     - 
+     - `66 <66_release_1_3_1.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.
