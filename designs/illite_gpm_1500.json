@@ -57,7 +57,7 @@
   }
  ],
  "defines": {
-  "GPM_REVISION": "16"
+  "GPM_REVISION": "32"
  },
  "bench": {
   "top": "illite_gpm_tb",

@@ -58,7 +58,7 @@
  ],
  "defines": {
   "GPM_LANES": "8",
-  "GPM_REVISION": "16"
+  "GPM_REVISION": "32"
  },
  "bench": {
   "top": "illite_gpm_tb",

@@ -212,13 +212,10 @@ module gpm_ahb_slave #(
     end
   end
 
-  // A core reset clears the core's toggle, which reaches here as one false
-  // event. The event path is one flop longer than the core_reset path, so
-  // masking with core_reset removes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mismatch <= 1'b0;
-    end else if (mismatch_event & ~core_reset) begin
+    end else if (mismatch_event) begin
       mismatch <= 1'b1;
     end else if (complete & captured_write & is_status & ahb_hwdata[0]) begin
       mismatch <= 1'b0;

@@ -8,6 +8,7 @@ module gpm_config #(
   input  logic        fabric_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_fabric_rst_n,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -88,9 +89,11 @@ module gpm_config #(
   assign fabric_core_reset = ~fabric_core_rst_n;
 
   // mismatch events
+  // The toggle is cleared by the fabric reset alone, because a core reset would undo a flip that the
+  // fabric side has not yet seen. The fabric side follows the toggle through its own reset.
   gpm_toggle_sync u_mismatch_sync (
     .src_clk   (core_clk),
-    .src_rst_n (core_rst_n),
+    .src_rst_n (core_fabric_rst_n),
     .src_pulse (mismatch_event),
     .dst_clk   (fabric_clk),
     .dst_rst_n (fabric_rst_n),

@@ -59,6 +59,7 @@ module illite_gpm #(
   // reset synchronizers
   logic core_rst_sync_n;
   logic fabric_rst_sync_n;
+  logic fabric_rst_core_sync_n;
 
   gpm_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -70,6 +71,13 @@ module illite_gpm #(
     .clk       (fabric_clk),
     .rst_pin_n (fabric_rst_n),
     .rst_n     (fabric_rst_sync_n)
+  );
+
+  // the fabric reset in the core domain, for the MISMATCH toggle, which the core reset must not clear
+  gpm_reset_sync u_fabric_reset_core_sync (
+    .clk       (core_clk),
+    .rst_pin_n (fabric_rst_n),
+    .rst_n     (fabric_rst_core_sync_n)
   );
 
   // prediction samples repacked as {P1, P0}
@@ -345,32 +353,33 @@ module illite_gpm #(
     .LANES    (LANES),
     .REVISION (REVISION)
   ) u_config (
-    .fabric_clk     (fabric_clk),
-    .fabric_arst_n  (fabric_rst_n),
-    .fabric_rst_n   (fabric_rst_sync_n),
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_sync_n),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_haddr      (ahb_haddr[15:0]),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hsize      (ahb_hsize),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hready),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hresp      (ahb_hresp),
-    .ahb_hrdata     (ahb_hrdata),
-    .enable         (enable),
-    .busy           (busy),
-    .mismatch_event (select_mismatch),
-    .wacc_hold      (wacc_hold),
-    .idle           (idle),
-    .wacc_valid     (wacc_valid),
-    .wacc_write     (wacc_write),
-    .wacc_sram      (wacc_sram),
-    .wacc_addr      (wacc_addr),
-    .wacc_wdata     (wacc_wdata),
-    .wacc_rdata     (wacc_rdata)
+    .fabric_clk        (fabric_clk),
+    .fabric_arst_n     (fabric_rst_n),
+    .fabric_rst_n      (fabric_rst_sync_n),
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_sync_n),
+    .core_fabric_rst_n (fabric_rst_core_sync_n),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr[15:0]),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata),
+    .enable            (enable),
+    .busy              (busy),
+    .mismatch_event    (select_mismatch),
+    .wacc_hold         (wacc_hold),
+    .idle              (idle),
+    .wacc_valid        (wacc_valid),
+    .wacc_write        (wacc_write),
+    .wacc_sram         (wacc_sram),
+    .wacc_addr         (wacc_addr),
+    .wacc_wdata        (wacc_wdata),
+    .wacc_rdata        (wacc_rdata)
   );
 
   // the layout flow stitches the chains and replaces these ties

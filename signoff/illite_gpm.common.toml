@@ -28,6 +28,12 @@ from = ["u_core_reset_sync.u_stage2"]
 reason = "the synchronized core reset is read in the fabric domain as CORE_RESET through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_core_sync.u_stage1", "u_fabric_reset_core_sync.u_stage2"]
+reason = "the fabric reset enters the core domain, where it clears the MISMATCH event toggle, through a two-flop reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_config.u_bridge_core.ack", "u_config.u_bridge_fabric.req", "u_config.u_mismatch_sync.src_toggle", "u_config.u_slave.enable", "u_sequencer.busy"]
 reason = "handshake request and acknowledge, the MISMATCH event toggle, ENABLE and BUSY, each through a two-flop synchronizer"
