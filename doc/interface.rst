@@ -84,7 +84,8 @@ Ports
      - in
      - 1
      -
-     - AHB-Lite clock, 2.5 ns, asynchronous to ``core_clk``.
+     - AHB-Lite clock, 2.5 ns, asynchronous to ``core_clk``. It must run
+       whenever ``core_clk`` runs.
    * - ``fabric_rst_n``
      - in
      - 1
@@ -216,12 +217,14 @@ after it:
   edge, where a transfer is counted at that edge whenever ``desc_ready`` was
   high at it. With 7 descriptors queued, an edge at which ``desc_ready`` is high
   and no descriptor is offered therefore makes ``desc_ready`` low for the next
-  cycle. The queue still takes 8 descriptors.
+  cycle. The queue still takes 8 descriptors. A descriptor leaves the queue at
+  the edge at which its CU starts.
 * A descriptor can start its CU at the second ``core_clk`` edge after its
   transfer at the earliest.
 * After each transfer of a result, ``split_valid`` is low for at least one
-  cycle, so results leave at most every second edge. The output queue frees the
-  place of a transferred result at the edge after the transfer.
+  cycle, so results leave at most every second edge. While results are queued
+  and ``split_ready`` is high, one leaves every second edge. The output queue
+  frees the place of a transferred result at the edge after the transfer.
 
 Templates
 ---------
@@ -573,6 +576,8 @@ Buffering
      - 4 results, counting every CU in flight.
 
 A stream's ready stays low while the bank that its next beat goes to is full.
+A discarded beat goes to no bank and waits only while earlier beats of its
+stream wait.
 With no CU starting, a stream of 8x8 CUs is therefore accepted for at least 1024
 and at most 1028 beats before its ready stays low (1026 in the full run of
 sign-off record 24). A CU starts only when the output queue has room for it
@@ -666,7 +671,8 @@ data is given in the data phase.
      - 1
      -
      - A CU is in flight (started, result not yet in the output queue).
-       Synchronized to ``fabric_clk``.
+       Synchronized to ``fabric_clk``. It follows the core's state within 4
+       ``fabric_clk`` cycles, as CORE_RESET does.
    * - STATUS.CORE_RESET
      - 2
      -
@@ -735,15 +741,17 @@ flight, the access waits until the CU has left the pipeline.
      - OKAY after the core answers
      - ``ahb_hrdata`` returns the half. The holding register is unchanged.
    * - Read of either half, ENABLE 1
-     - ERROR after the core answers, ``ahb_hrdata`` 0
+     - ERROR after the core answers, ``ahb_hrdata`` 0 in both cycles of the
+       response
      - Nothing changes.
    * - Any weight access while STATUS.CORE_RESET is 1
-     - ERROR
+     - ERROR, no wait
      - Nothing changes, the holding register included.
    * - Access waiting for the core when a core reset is seen
      - ERROR
-     - The holding register is emptied. The word may hold its old or its new
-       value and must be written again.
+     - A commit has emptied the holding register, and its word may hold its
+       old or its new value and must be written again. A read leaves the
+       holding register unchanged.
 
 Only the most recently accepted lower half is held. For example, lower half of
 word A, lower half of word B, upper half of word A gives OKAY, OKAY, ERROR, and
@@ -961,7 +969,8 @@ Collisions and ordering
      - They cannot meet. A CU starts only while the core's copy of ENABLE is
        1, and an access is served only while it is 0 and no CU is in flight.
    * - The two halves of a weight word
-     - See `Weight window`_. Reads may come between them without effect.
+     - See `Weight window`_. Reads and register accesses between them leave
+       the held lower half.
    * - A MISMATCH event and a write of 1 to MISMATCH
      - MISMATCH stays set.
    * - A descriptor whose size differs from the streams

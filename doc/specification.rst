@@ -311,18 +311,19 @@ A CU starts when all of these hold:
 * no weight access is being served,
 * the output queue has room for the CU together with every CU in flight.
 
-The sequencer issues the CU's (W+H)/8 beats from the descriptor's size once for
-each of the 64/LANES groups, back to back, and the next CU follows with no gap
-when it is ready. Each issued beat carries a command with its group, first and
-last flags of the pass, and the weight read address and half.
+The sequencer issues the CU's B = (W+H)/8 beats from the descriptor's size once
+for each of the 64/LANES groups, back to back, and the next CU follows with no
+gap when it is ready. Each issued beat carries a command with its group, first
+and last flags of the pass, and the weight read address and half.
 
 The stored lengths come from the last and cut flags read back during the first
 pass. When a ring's last flag is not among the descriptor's beats, extra reads
 after the last pass (with the command marked invalid, so the lanes ignore them)
-find it, at most at beat 15. Such a CU takes up to 16 - B extra cycles. The CU's
-error is the mismatch of the three counts or either cut flag, and it is pushed
-with the index and tag to the select unit in CU order. Each ring's read base
-then moves past its own stored last beat.
+find it, at most at beat 15. The next CU then starts S - B + 4 cycles late,
+where S is the larger stored count, so at most 20 - B. The CU's error is the
+mismatch of the three counts or either cut flag, and it is pushed with the index
+and tag to the select unit in CU order. Each ring's read base then moves past
+its own stored last beat.
 
 Clocks and crossings
 --------------------
