@@ -199,7 +199,8 @@ module illite_gpm_tb;
     JOB_FABRIC_RESET_ACCESSES,
     JOB_ENABLE_IN_FABRIC_RESET,
     JOB_RELEASE_ACCESSES,
-    JOB_UPPER_IN_CORE_RESET
+    JOB_UPPER_IN_CORE_RESET,
+    JOB_MISMATCH_DEADLINE_READ
   } job_kind;
 
   localparam int EDGE_AGENT = 0;
@@ -440,6 +441,7 @@ module illite_gpm_tb;
   // core side: streams and results
 
   longint core_cycle = 0;
+  realtime core_edge_time = 0.0;
   int restart_cu = 0;
   int pred_cu = 0;
   int pred_beat = 0;
@@ -585,6 +587,7 @@ module illite_gpm_tb;
 
   always @(posedge core_clk) begin
     core_cycle += 1;
+    core_edge_time = $realtime;
     core_monitor();
     if (!core_rst_n) begin
       pred_cu = restart_cu;
@@ -2329,6 +2332,121 @@ module illite_gpm_tb;
     end
   endtask
 
+  // STATUS.MISMATCH and core resets
+
+  int mismatch_reset_edges [$] = '{1, 2, 4};
+  realtime mismatch_deadline;
+  realtime mismatch_sample_time;
+
+  task automatic check_mismatch(bit expected, string when);
+    logic [31:0] status;
+    register_read(STATUS, status);
+    if (status[0] !== expected) begin
+      report_error($sformatf("STATUS %h %s, MISMATCH %b expected", status, when, expected));
+    end
+  endtask
+
+  // A read posted at a fabric negedge is driven at the next edge, has its address phase taken at
+  // the one after and its data sampled one edge later. It is posted at the last negedge from which
+  // that sample still falls on or before the deadline.
+  task automatic read_mismatch_by_deadline();
+    @(negedge fabric_clk);
+    while ($realtime + 3.5 * fabric_period_ns <= mismatch_deadline) begin
+      @(negedge fabric_clk);
+    end
+    mismatch_sample_time = $realtime + 2.5 * fabric_period_ns;
+    check_mismatch(1, $sformatf("in a data phase sampled %0.3f ns before the bound of %0d fabric cycles %s",
+                                mismatch_deadline - mismatch_sample_time, MISMATCH_FABRIC_CYCLES,
+                                "after an errored result's transfer"));
+    if ($realtime - fabric_period_ns / 2.0 > mismatch_deadline + 0.001) begin
+      report_error($sformatf("STATUS read sampled at %0.3f ns, after the MISMATCH deadline at %0.3f ns",
+                             $realtime - fabric_period_ns / 2.0, mismatch_deadline));
+    end
+  endtask
+
+  // The pin falls shortly before the given core edge after the reference edge, so that edge is the
+  // first to see the reset. With split_ready held low the reset discards the errored result.
+  task automatic mismatch_trial(bit entry, int edges);
+    int cu;
+    realtime reference;
+    realtime fall_time;
+    string event_name;
+    string what;
+    if (entry) begin
+      event_name = "entry into the output queue";
+    end else begin
+      event_name = "transfer";
+    end
+    what = $sformatf("a core reset at core edge %0d after an errored result's %s", edges, event_name);
+    register_write(STATUS, {31'($urandom), 1'b1});
+    check_status_idle(32'h0);
+    split_percent = entry ? 0 : 100;
+
+    // vary the fabric phase
+    core_wait(random_range(0, 7));
+    cu = add_cu_beats(0, random_range(0, KEPT - 1), 3, 2, 0);
+    for (int cycle = 0; entry ? split_valid !== 1'b1 : result_cu <= cu; cycle++) begin
+      if (cycle == 1000) begin
+        report_error($sformatf("no errored result for %0d cycles before %s", cycle, what));
+        split_percent = 100;
+        return;
+      end
+      @(negedge core_clk);
+    end
+    reference = core_edge_time;
+    if (!entry) begin
+      mismatch_deadline = reference + MISMATCH_FABRIC_CYCLES * fabric_period_ns;
+      start_job(FABRIC_AGENT, JOB_MISMATCH_DEADLINE_READ);
+    end
+    fall_time = reference + core_period_ns * ($itor(edges) - $itor(random_range(5, 40)) / 100.0);
+    if (fall_time > $realtime) begin
+      #(fall_time - $realtime);
+    end
+    core_reset();
+    split_percent = 100;
+    finish_job(FABRIC_AGENT);
+    if (entry) begin
+      note($sformatf("%s: pin fell %0.3f core cycles after split_valid rose", what,
+                     (core_fall_time - reference) / core_period_ns));
+    end else begin
+      note($sformatf("%s: pin fell %0.3f core cycles after the transfer, STATUS sampled %0.3f ns after it", what,
+                     (core_fall_time - reference) / core_period_ns, mismatch_sample_time - reference));
+    end
+    fabric_wait(10);
+    check_mismatch(1, {"10 fabric cycles after the end of ", what});
+    wait_core_reset_status_clear();
+    void'(add_cu(0));
+    wait_results();
+    check_mismatch(1, {"after the first result that followed ", what});
+  endtask
+
+  // The second round follows one more MISMATCH event, so each reset also meets the event toggle in
+  // its other state.
+  task automatic resets_leave_mismatch_clear();
+    register_write(STATUS, {31'($urandom), 1'b1});
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        void'(add_cu_beats(0, random_range(0, KEPT - 1), 3, 2, 0));
+        wait_results();
+        check_mismatch_and_clear();
+      end
+      check_status_idle(32'h0);
+      core_cycle_point();
+      core_reset();
+      fabric_wait(10);
+      check_mismatch(0, "10 fabric cycles after a core reset with no errored result");
+      wait_core_reset_status_clear();
+      check_mismatch(0, "after a core reset with no errored result");
+      fabric_reset(round);
+      fabric_wait(10);
+      check_mismatch(0, "10 fabric cycles after a fabric reset");
+      set_enable(1);
+      void'(add_cu(0));
+      wait_results();
+      check_status_idle(32'h0);
+    end
+  endtask
+
   // the first transfer after a fabric reset, taken at each edge from the first after the release to two
   // edges past the last wait cycle of the release
   typedef enum int {
@@ -2444,6 +2562,14 @@ module illite_gpm_tb;
       add_batch();
     end
     wait_results();
+
+    // MISMATCH next to core resets
+    for (int entry = 0; entry < 2; entry++) begin
+      foreach (mismatch_reset_edges[i]) begin
+        mismatch_trial(entry, mismatch_reset_edges[i]);
+      end
+    end
+    resets_leave_mismatch_clear();
   endtask
 
   // helper processes
@@ -2497,6 +2623,7 @@ module illite_gpm_tb;
       JOB_CORE_RESET_ACCESSES: accesses_in_core_reset();
       JOB_UPPER_IN_CORE_RESET: upper_in_core_reset();
       JOB_BOTH_RESETS_FABRIC_SIDE: fabric_side_of_both_resets();
+      JOB_MISMATCH_DEADLINE_READ: read_mismatch_by_deadline();
       default: report_error($sformatf("fabric helper given %s", agent_job[FABRIC_AGENT].name()));
     endcase
     agent_busy[FABRIC_AGENT] = 0;
