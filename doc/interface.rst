@@ -30,8 +30,8 @@ Parameter
      - 0
      - Revision of the layout, read in INFO.REVISION (0 to 255). When the
        define ``GPM_REVISION`` is set, REVISION takes its value, and each
-       product's design description sets it (16, that is 0x10, for the
-       release 1.3 layouts). Bits 7 to 4 number the base layout and bits 3
+       product's design description sets it (32, that is 0x20, for the
+       release 1.4 layouts). Bits 7 to 4 number the base layout and bits 3
        to 0 its metal revision.
 
 Two products are built from the same RTL. They have the same ports, registers
@@ -689,17 +689,18 @@ data is given in the data phase.
    * - INFO.REVISION
      - 23:16
      - 0
-     - Revision of the layout. Bits 23:20 number the base layout (0 for
-       release 1.2, 1 for release 1.3), and bits 19:16 its metal revision (0
-       in a base layout). A metal-only revision changes only bits 19:16 and
-       states its value.
+     - Revision of the layout. Bits 23:20 number the base layout (0 for release
+       1.2, 1 for release 1.3, 2 for release 1.4), and bits 19:16 its metal
+       revision (0 in a base layout). A metal-only revision changes only bits
+       19:16 and states its value.
 
 All other bits read 0. Writes to read-only registers and bits are ignored and
-get OKAY. INFO reads 0x0010_1010 on ``illite_gpm`` (both speed grades) and
-0x0010_1008 on ``illite_gpm_l8`` in the base layouts of release 1.3
-(0x0000_1010 and 0x0000_1008 in release 1.2), and metal revision n of a base
-layout adds n x 0x0001_0000. Software must read INFO before it writes weights, because
-the weight window's map depends on the lane count (see `Weight store layout`_).
+get OKAY. INFO reads 0x0020_1010 on ``illite_gpm`` (both speed grades) and
+0x0020_1008 on ``illite_gpm_l8`` in the base layouts of release 1.4 (0x0010_1010
+and 0x0010_1008 in release 1.3, 0x0000_1010 and 0x0000_1008 in release 1.2), and
+metal revision n of a base layout adds n x 0x0001_0000. Software must read INFO
+before it writes weights, because the weight window's map depends on the lane
+count (see `Weight store layout`_).
 REVISION is a constant of the layout, so software may use it to tell metal
 revisions of the block apart.
 

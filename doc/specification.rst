@@ -359,7 +359,7 @@ between them passes one of the crossings below, each behind a wrapper.
      - core to fabric
      - Held-data handshake, the same way round
    * - ``core_rst_n``, ``fabric_rst_n``
-     - pin to domain
+     - pin to domain, and ``fabric_rst_n`` also to the core domain
      - Reset synchronizer (``gpm_reset_sync``)
 
 Every crossing path is constrained by ``set_max_delay`` of one core period
@@ -388,8 +388,12 @@ All three pass in sign-off record 24.
 
 The source flop of the MISMATCH toggle synchronizer must not be cleared by the
 core reset, because a toggle from 1 to 0 would reach the fabric side as an
-event. The fabric side follows the synchronized toggle during its own reset for
-the same reason.
+event, and the reset would undo a toggle that the fabric side has not yet
+sampled. It is cleared by the fabric reset, which reaches it through a reset
+synchronizer of its own on ``core_clk`` (``u_fabric_reset_core_sync``), so a
+four-state simulation starts it known. The fabric side follows the synchronized
+toggle during its own reset, so the toggle that the fabric reset clears is never
+seen as an event, and the slave takes every event that reaches it.
 
 Resets
 ------
@@ -397,7 +401,9 @@ Resets
 Each domain has one reset synchronizer of two ``DFFASRHQNx1`` flops. It asserts
 with the pin and releases after two clock edges. Its output resets every other
 flop of the domain synchronously, and every clock-gate enable is forced on
-during reset, so gated flops are cleared at the first edge. The port-facing
+during reset, so gated flops are cleared at the first edge. The MISMATCH toggle
+is the exception: a second synchronizer on ``core_clk`` resets it from
+``fabric_rst_n``. The port-facing
 flops that drive ``pred_ready``, ``recon_ready``, ``desc_ready`` and
 ``split_valid`` take the synchronizer output asynchronously. The AHB front end
 (address phase capture and ``ahb_hreadyout``) is reset asynchronously by the
@@ -469,7 +475,28 @@ reset, so its length of 21 stages does not add.
      - -5.00
      - 14.93
 
-The longer chain needs 14.93 ns, which is 5.97 fabric cycles or 21.1 core
+.. list-table:: MISMATCH toggle in a fabric reset (from the pin falling)
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Event
+     - Step (ns)
+     - Time (ns)
+   * - Toggle cleared by the core synchronizer, at the second core edge if
+       the first is lost to metastability
+     - 1.42
+     - 1.42
+   * - Toggle at the fabric synchronizer output (0.709 + 3 x 2.5)
+     - 8.21
+     - 9.63
+   * - Followed by the fabric side at the next fabric edge
+     - 2.50
+     - 12.13
+   * - Less the fabric release, two fabric edges after the pin rises
+     - -5.00
+     - 7.13
+
+The longest chain needs 14.93 ns, which is 5.97 fabric cycles or 21.1 core
 cycles. With a margin of about one fabric cycle, each reset pin is held low for
 at least 7 ``fabric_clk`` cycles (17.5 ns) and at least 25 ``core_clk`` cycles
 (17.7 ns), with both clocks running. The same figures cover both resets
@@ -1122,23 +1149,23 @@ Revision field
 --------------
 
 INFO.REVISION (bits 23:16) gives the revision of the layout. Bits 23:20 number
-the base layout, a new mask set (0 for release 1.2, 1 for release 1.3), and bits
-19:16 its metal revision, 0 in a base layout. A new base layout must take a new
-base number, so that software can tell it from the mask set it replaces. Each
-product's design description sets the define ``GPM_REVISION`` (16, that is 0x10,
-for the release 1.3 layouts), which synthesis, the equivalence check and the
-testbench all read. Each bit
-comes from its own pair of tie cells in ``gpm_revision``, a ``TIEHIx1`` named
+the base layout, a new mask set (0 for release 1.2, 1 for release 1.3, 2 for
+release 1.4), and bits 19:16 its metal revision, 0 in a base layout. A new base
+layout must take a new base number, so that software can tell it from the mask
+set it replaces. Each product's design description sets the define
+``GPM_REVISION`` (32, that is 0x20, for the release 1.4 layouts), which
+synthesis, the equivalence check and the testbench all read. Each bit comes from
+its own pair of tie cells in ``gpm_revision``, a ``TIEHIx1`` named
 ``u_config.u_slave.u_revision.g_bit[i].u_tie_high`` and a ``TIELOx1`` named
 ``...u_tie_low``. The parameter REVISION only selects which cell of each pair
 drives the bit. Both cells carry ``dont_touch`` in the RTL, so synthesis keeps
 the unused one and folds no constant into the read multiplexer. The placement
 stage holds the pairs at the east edge, 6 um inside the ``ahb_hrdata[16+i]``
 pins, during global placement, which draws the multiplexer gates that they feed
-into the east strip. It then places each pair beside the gate that its bit
-feeds and sets the cells and their nets ``dont_touch``. A metal revision moves
-the bit's net from one cell of the pair to the other, so each changed bit costs
-one rerouted net and no cell.
+into the east strip. It then places each pair beside the gate that its bit feeds
+and sets the cells and their nets ``dont_touch``. A metal revision moves the
+bit's net from one cell of the pair to the other, so each changed bit costs one
+rerouted net and no cell.
 
 Metal-only changes
 ------------------
@@ -1184,11 +1211,14 @@ The rules are these:
 
 A change folder may also carry define overrides (``defines.json``), which the
 stage merges into its copy's design description. An override may only change a
-define that the product already sets. Two changes qualify the stage.
-``revision_1`` overrides ``GPM_REVISION`` to 17 (0x11, metal revision 1 of base
-layout 1) and reroutes one net on a release 1.3 base. ``enable_clear`` clears CTRL.ENABLE at the rise of STATUS.CORE_RESET
-and takes three NAND2, two INV and a ``fabric_clk`` spare flop. Their records
-are in ``runs/``.
+define that the product already sets. Two changes qualified the stage on the
+release 1.3 layouts. ``revision_1`` overrides ``GPM_REVISION`` to 17 (0x11,
+metal revision 1 of base layout 1) and reroutes one net. ``enable_clear`` clears
+CTRL.ENABLE at the rise of STATUS.CORE_RESET and takes three NAND2, two INV and
+a ``fabric_clk`` spare flop. Neither applies to the release 1.4 layouts, so no
+build target or CI step makes them. They stay in ``eco/`` and are built at
+commit 31c20d6, the last commit with the release 1.3 RTL. Their records are in
+``runs/``.
 
 Clocking
 --------

@@ -5,11 +5,16 @@ A metal-only change rewires a copy of a product's release layout. Every cell kee
 place, so the base layers of the release masks are reused and only metal and via masks are redrawn.
 Logic is added on the spare clusters that the placement step put into every region, and the metal
 revision field INFO[23:16] is changed by moving a bit's net from one tie cell of its pair to the other.
-A base layout of release 1.3 reads REVISION 0x10, the define ``GPM_REVISION`` = 16 of every product's
+A base layout of release 1.4 reads REVISION 0x20, the define ``GPM_REVISION`` = 32 of every product's
 design description.
 
-Each change lives in a folder of ``eco/`` and is built by::
+Each change lives in a folder of ``eco/`` and is built by ``make eco-metal ECO=NAME``, with
+``PRODUCT=l8`` for the derivative. The two changes in ``eco/``, ``revision_1`` and ``enable_clear``,
+qualified the stage on the release 1.3 layouts. The release 1.4 layouts do not need them, so no build
+target or CI step makes them at this commit. They are built at commit 31c20d6, the last one with the
+release 1.3 RTL::
 
+    git checkout 31c20d6
     make eco-metal ECO=revision_1
     make eco-metal ECO=revision_1 PRODUCT=l8
 

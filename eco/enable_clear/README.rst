@@ -72,6 +72,8 @@ On the unpatched RTL the patched bench fails the resets run with 65 errors, all 
 Sign-off
 --------
 
+The change is built on the release 1.3 layouts at commit 31c20d6 with ``make eco-metal ECO=enable_clear``
+(``PRODUCT=l8`` for the derivative).
 ``illite_gpm.toml`` and ``illite_gpm_l8.toml`` judge the change on each product at 709 ps, and
 ``illite_gpm_1500.toml`` judges the 16-lane change at the 1.5 GHz grade (667 ps), with the same
 frozen table and goals.

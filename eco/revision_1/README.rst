@@ -9,7 +9,7 @@ Only bit 0 differs from the base layout. Its read net moves from
 ``u_config.u_slave.u_revision.g_bit[0].u_tie_low/L`` to ``.u_tie_high/H``, and the low tie takes the
 high tie's unloaded net. No cell, clock net or other signal net changes.
 
-Build and sign-off::
+Build and sign-off, at commit 31c20d6 (the release 1.3 RTL and layouts)::
 
     make eco-metal ECO=revision_1
     make eco-metal ECO=revision_1 PRODUCT=l8
