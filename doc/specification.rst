@@ -714,8 +714,8 @@ RVT, so that no spare adds to the SLVT share.
      - 1
      - ties every input of the cluster low
 
-A cluster takes about 1.5 um2. The 16-lane block has 82 clusters (1,003 cells)
-and the derivative 72 (892 cells), 0.8% and 1.0% of their placed
+A cluster takes about 1.5 um2. The 16-lane block has 82 clusters (1,005 cells)
+and the derivative 72 (890 cells), 0.8% and 1.0% of their placed
 standard-cell area. Every input of a spare, the flop's D, SI,
 SE and CLK pins included, is on the cluster's tie net, and every output is open.
 The gates and the tie cell are ``dont_touch``, so that repair and clock tree
@@ -748,17 +748,17 @@ serves, never from a gated branch, and takes that domain's synchronous reset
 through spare gates. Flops for ``fabric_clk`` use are named ``_flop_fabric``,
 and all other flops are counted for ``core_clk``. Every east strip cluster
 holds a fabric flop. The ``fabric_clk`` logic (the AHB-Lite slave and the
-fabric side of the weight bridge) is not fenced, however, and in both products
-the placer spreads its 190 registers from about x = 243 um, in and beside the
-lane 1 channel, to the east strip. The placement stage therefore finds the
+fabric side of the weight bridge) is not fenced, however, and the placer
+spreads its 190 registers from about x = 263 um on the 16-lane block and 243 um
+on the derivative, in and beside the lane 1 channel, to the east strip. The placement stage therefore finds the
 ``fabric_clk`` registers after global placement by tracing the clock net from
 the ``fabric_clk`` port through buffers, inverters and clock gates. While a
 register has no fabric flop within r, the cluster that reaches the most such
 registers gets a fabric flop, and a tie goes to the first cluster in site
-order. On the release 1.3 layouts the 16-lane block gets three more fabric flops
-in this way (two in the lane 1 channel, one in the middle row) and the
-derivative four (in the lane 1 channel). A different netlist or floorplan can move these flops to
-other clusters, and the placement log then gives the new counts per region.
+order. On the release 1.4 layouts the 16-lane block gets five more fabric flops
+in this way and the derivative two, all in the lane 1 channel. A different
+netlist or floorplan can move these flops to other clusters, and the placement
+log then gives the new counts per region.
 
 A spare cell that an ECO uses is no longer spare, so each ECO record states
 which spares it took. The counts per region, kind and domain are given below,
@@ -774,8 +774,9 @@ leaf part is reported as not judged.
 The same distance is reported for ``core_clk`` but not judged. Every register
 of the rank unit sits behind one of its clock gates, so the east strip has no
 free-running ``core_clk`` leaf near the rank unit (up to 88 um away on the
-release 1.2 layout, 41 um on release 1.3's and 64 um on the derivative's). A core register added there by a metal-only change must
-be clocked over that distance, or from a gated leaf whose enable it can share.
+release 1.2 layout, 62 um on release 1.4's and 90 um on the derivative's). A
+core register added there by a metal-only change must be clocked over that
+distance, or from a gated leaf whose enable it can share.
 
 .. list-table:: Spare cells of illite_gpm
    :header-rows: 1
@@ -862,7 +863,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 14
      - 14
      - 14
-     - 2
+     - 5
      - 14
    * - east
      - 16
@@ -934,7 +935,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 2
      - 2
      - 2
-     - 1
+     - 0
      - 2
    * - middle5
      - 1
@@ -958,7 +959,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 82
      - 82
      - 82
-     - 19
+     - 21
      - 82
 
 .. list-table:: Spare cells of illite_gpm_l8
@@ -1046,7 +1047,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 7
      - 7
      - 7
-     - 4
+     - 2
      - 7
    * - east
      - 24
@@ -1142,7 +1143,7 @@ be clocked over that distance, or from a gated leaf whose enable it can share.
      - 72
      - 72
      - 72
-     - 28
+     - 26
      - 72
 
 Revision field
@@ -1269,9 +1270,9 @@ sign-off timing reports it, is given in the integration notes.
 
 ``fabric_clk`` enters on the east edge and clocks the configuration logic, the
 AHB-Lite slave and the fabric side of the weight bridge: 190 registers behind
-two levels of buffers. This logic is not fenced, and on layout runs 51 and 53
-the placer spreads it from about x = 243 um, in and beside the lane 1 channel,
-to the east strip (section Spare cells).
+two levels of buffers. This logic is not fenced, and on layout runs 69 and 70
+the placer spreads it from about x = 263 um (243 um on the derivative), in and
+beside the lane 1 channel, to the east strip (section Spare cells).
 
 Speed grades
 ------------
