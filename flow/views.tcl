@@ -584,10 +584,11 @@ proc grid_key {axes point} {
 # A corrected arc's tables are written again on the indices of its samples, which hold every index
 # of its own tables, so that each entry is a point where the flat timing was taken. Entries that read
 # optimistic are raised by their shortfall, and the others keep the written value.
-proc correct_model {model samples target} {
+proc correct_model {model samples timed target} {
   set text [dict get $model text]
   set templates [dict get $model templates]
   set records {}
+  set dropped {}
   foreach group [dict get $model groups] {
     set type [dict get $group type]
     if {![info exists ::compared_types($type)]} continue
@@ -595,6 +596,15 @@ proc correct_model {model samples target} {
     set pin [dict get $group pin]
     set related [dict get $group related]
     set position [dict get $group position]
+
+    # The model keeps checks that a false path between the clocks removes from the block's own timing
+    # (write_timing_model leaves out exceptions with -to), so a setup or hold arc with no path there is
+    # left out rather than delivered as a check that the block does not have.
+    if {$type in {setup_rising hold_rising} && ![dict exists $timed [list $pin $type $related]]} {
+      lset text $position "    /* $type arc to $related left out: the block's own timing has no such path */"
+      lappend dropped "$pin $type $related"
+      continue
+    }
     set body [lindex $text $position]
     set points 0
     set short 0
@@ -689,7 +699,22 @@ proc correct_model {model samples target} {
     set text [linsert $text [expr {$library + 1}] "  /* Arcs that read optimistic against the block's own timing at an index of their tables are raised to it there, as noted in each arc. */"]
   }
   write_text $target [join $text \n]
+  foreach arc $dropped {
+    puts "model: left out $arc, which the block's own timing does not time"
+  }
   return $records
+}
+
+# the clock of a port's input budget from which a delay bound between clocks reaches the capture clock
+proc launch_of {budget_of clock_max_delays port capture} {
+  foreach key [dict keys $budget_of] {
+    lassign $key name side launch
+    if {$name eq $port && $side eq "max" && $launch ne $capture
+        && [dict exists $clock_max_delays [list $launch $capture]]} {
+      return $launch
+    }
+  }
+  return ""
 }
 
 # worst pulse width that each clock and polarity needs at its port: the port's pulse width less the
@@ -785,6 +810,11 @@ if {$view_mode eq "model"} {
     {^set_max_delay (\S+) -ignore_clock_latency -from \[get_ports \{?([\w\[\]]+)\}?\]\s*$} $model_text] {
     dict set max_delays $port $delay
   }
+  set clock_max_delays {}
+  foreach {- delay launch capture} [regexp -all -inline -line \
+    {^set_max_delay (\S+) -ignore_clock_latency -from \[get_clocks (\w+)\] -to \[get_clocks (\w+)\]\s*$} $model_text] {
+    dict set clock_max_delays [list $launch $capture] $delay
+  }
 
   # comparison points
   # Point (i, j) sets each clock port to the i-th value of its slew indices, each other input to the
@@ -806,7 +836,29 @@ if {$view_mode eq "model"} {
     {*}[lmap name $output_names { llength [indices_of $indices load $name] }]]
   array set type_of {input,max setup_rising input,min hold_rising output,max rising_edge output,min rising_edge_early}
 
+  # ports timed against more than one clock get a search for each as well, because the recovery
+  # checks of every clock share one path group, whose worst path would hide the other clocks
+  set split_searches {}
+  foreach port [all_port_names] {
+    set object [get_ports $port]
+    set input [expr {[get_property $object direction] eq "input"}]
+    foreach side {max min} {
+      set found {}
+      foreach other [all_clocks] {
+        set search [list [expr {$input ? "-from" : "-to"}] $object [expr {$input ? "-to" : "-from"}] $other]
+        if {[llength [find_timing_paths {*}$search -path_delay $side -group_path_count 1 -scenes model]] > 0} {
+          lappend found $search
+        }
+      }
+      if {[llength $found] > 1} {
+        dict set split_searches [list $port $side] $found
+      }
+    }
+  }
+  puts "model $view_corner: ports timed against several clocks: [lsort -unique [lmap key [dict keys $split_searches] { lindex $key 0 }]]"
+
   set samples {}
+  set timed {}
   set handle [open $reports_dir/ports_$view_corner.txt w]
   puts $handle "# point i j: the i-th clock slew and the j-th data slew or load of each port"
   puts $handle "# arc port direction side clock period budget slack arrival required clock_early clock_late clock_slew data_slew load (ps, fF)"
@@ -848,8 +900,12 @@ if {$view_mode eq "model"} {
         set input [expr {$direction eq "input"}]
         foreach side {max min} {
           set worst {}
-          foreach path_end [find_timing_paths [expr {$input ? "-from" : "-to"}] $object -path_delay $side \
-            -group_path_count 1 -scenes model] {
+          set searches [list [list [expr {$input ? "-from" : "-to"}] $object]]
+          if {[dict exists $split_searches [list $port $side]]} {
+            lappend searches {*}[dict get $split_searches [list $port $side]]
+          }
+          foreach path_end [concat {*}[lmap search $searches {
+            find_timing_paths {*}$search -path_delay $side -group_path_count 1 -scenes model }]] {
             set clock [get_property $path_end [expr {$input ? "endpoint_clock" : "startpoint_clock"}]]
             if {$clock eq "" || $clock eq "NULL"} {
               set clock -
@@ -893,6 +949,9 @@ if {$view_mode eq "model"} {
             }
             set data_slew [expr {$input ? [dict get $port_slew $port] : 0}]
             lassign [expr {$input ? {0 0} : [dict get $port_load $port]}] total load
+            if {$input && $clock ne "-"} {
+              dict set timed [list $port $type_of($direction,$side) $clock] 1
+            }
             puts $handle [join [list arc $port $direction $side $clock $period $budget $slack $arrival \
               [get_property $path_end required] $early $late $slew $data_slew $load] \t]
 
@@ -905,6 +964,9 @@ if {$view_mode eq "model"} {
               set value [expr {$period - $setup_uncertainty - $budget - $slack}]
             } elseif {$side eq "max" && [dict exists $max_delays $port]} {
               set value [expr {[dict get $max_delays $port] - $slack - $early}]
+            } elseif {$side eq "max" && [set launch [launch_of $budget_of $clock_max_delays $port $clock]] ne ""} {
+              set value [expr {[dict get $clock_max_delays [list $launch $clock]] \
+                - [dict get $budget_of [list $port max $launch]] - $slack - $early}]
             } elseif {$side eq "min" && $budget ne "none"} {
               set value [expr {$budget - $hold_uncertainty - $slack}]
             }
@@ -985,7 +1047,7 @@ if {$view_mode eq "model"} {
   }
   close $handle
 
-  set records [correct_model $model $samples $views_dir/${cell}_$view_corner.lib]
+  set records [correct_model $model $samples $timed $views_dir/${cell}_$view_corner.lib]
   set handle [open $reports_dir/corrections_$view_corner.txt w]
   puts $handle "# floor $correction_floor ps"
   puts $handle "# arc pin timing_type related_pin points points_short largest_optimism corrected (ps)"

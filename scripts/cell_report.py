@@ -176,7 +176,8 @@ def report(args):
     text += [f"The layout ``{args.def_file}`` has {len(components)} instances of {len(counts)} masters. "
              "Logic cells are the standard cells other than clock cells, taps, fill and decap. Clock cells "
              "drive a clock net of the layout (tree buffers, SRAM clock buffers and clock gates). Areas are "
-             "the cells' LEF sizes in square microns.", ""]
+             "the cells' LEF sizes in square microns. This page is written by ``scripts/cell_report.py`` "
+             "(``make views``).", ""]
 
     text += ["Limits", "------", ""]
     text += ["The SLVT share counts logic and clock cells together, and the hold-buffer share counts instances "

@@ -694,13 +694,28 @@ def model_constraints(text):
     # ports bounded by a delay that ignores the clock tree, which the model gives as a clocked check
     facts["max_delay"] = {match.group(2): float(match.group(1)) for match in re.finditer(
         r"^set_max_delay (\S+) -ignore_clock_latency -from \[get_ports \{?([\w\[\]]+)\}?\]\s*$", text, re.M)}
+    # a port with a budget on one clock that reaches registers of another through a bound between the clocks
+    facts["clock_max_delay"] = {(match.group(2), match.group(3)): float(match.group(1)) for match in re.finditer(
+        r"^set_max_delay (\S+) -ignore_clock_latency -from \[get_clocks (\w+)\] -to \[get_clocks (\w+)\]\s*$",
+        text, re.M)}
+    facts["input_budget"] = {(match.group(3), match.group(1)): float(match.group(2)) for match in re.finditer(
+        r"^set_input_delay -clock (\w+) -max (\S+) \[get_ports \{?([\w\[\]]+)\}?\]\s*$", text, re.M)}
     return facts
+
+
+def launch_clock(facts, port, capture):
+    """The clock of the port's budget from which a bound between clocks reaches the capture clock."""
+    for (name, launch) in facts["input_budget"]:
+        if name == port and launch != capture and (launch, capture) in facts["clock_max_delay"]:
+            return launch
+    return None
 
 
 # Arc kinds: how the model's value is read, what it must equal in the flat timing, and the sign of a
 # pessimistic difference.
 # Setup S = T - U - B - slack for a budget B (late data, early capture clock); a port bounded by
-# set_max_delay D -ignore_clock_latency gives S = D - slack - early clock arrival at the register.
+# set_max_delay D -ignore_clock_latency gives S = D - slack - early clock arrival at the register, and a
+# port with budget B on another clock, bounded by D between the clocks, gives S = D - B - slack - early.
 # Hold H = B - U - slack. A clock-to-output arc is the arrival at the port from the ideal clock edge.
 # A pulse width arc is the port's pulse width less the worst slack of the clock's pins.
 ARC_KINDS = {
@@ -829,6 +844,13 @@ def check_arcs(liberty_text, ports_file, model_sdc, corner, result, report, rows
                     elif kind == "setup" and port in facts["max_delay"]:
                         expected = facts["max_delay"][port] - slack - float(early)
                         detail = f"max delay {facts['max_delay'][port]:g}, slack {slack:.2f}, clock {float(early):.2f}"
+                    elif kind == "setup" and launch_clock(facts, port, clock):
+                        launch = launch_clock(facts, port, clock)
+                        bound = facts["clock_max_delay"][(launch, clock)]
+                        launch_budget = facts["input_budget"][(port, launch)]
+                        expected = bound - launch_budget - slack - float(early)
+                        detail = (f"max delay {bound:g} from {launch}, budget {launch_budget:.2f}, slack {slack:.2f}, "
+                                  f"clock {float(early):.2f}")
                     elif kind == "hold" and budget != "none":
                         expected = float(budget) - facts["hold_uncertainty"] - slack
                         detail = f"budget {float(budget):.2f}, slack {slack:.2f}"
@@ -1442,6 +1464,28 @@ def self_test(args):
         position = value.end()
     result = arc_result(changed)
     expect_failure(f"liberty with the setup arc of {port} 10 ps larger", result)
+
+    # the same for a setup arc that a delay bound between clocks gives, from a port with a budget on another clock
+    facts = model_constraints(model_sdc.read_text())
+    bounded = next((fields for fields in (line.rstrip("\n").split("\t") for line in open(ports_file))
+                    if fields[0] == "arc" and fields[2:4] == ["input", "max"] and fields[6] == "none"
+                    and launch_clock(facts, fields[1], fields[4])), None)
+    case = "liberty with a setup arc bounded between clocks 10 ps larger"
+    group = bounded and re.search(rf'pin\("{re.escape(bounded[1])}"\) \{{\n(?:(?!\s*pin\().*\n)*?'
+                                  rf'\s*related_pin : "{bounded[4]}";\n\s*timing_type : setup_rising;\n', liberty_text)
+    if not group:
+        controls.append((case, False))
+        print(f"self-test {case}: FAILED to find such an arc in the model")
+    else:
+        changed = liberty_text
+        position = group.end()
+        for _ in range(2):
+            value = re.compile(r'values\("(-?[\d.]+)').search(changed, position)
+            changed = changed[:value.start(1)] + f"{float(value.group(1)) + 10:.2f}" + changed[value.end(1):]
+            position = value.end()
+        result = arc_result(changed)
+        expect_failure(f"liberty with the setup arc of {bounded[1]} to {bounded[4]}, bounded between clocks, "
+                       "10 ps larger", result)
 
     # Liberty model with one clock-to-output arc as the writer leaves it, without the late derate
     late = model_constraints(model_sdc.read_text())["late"]
