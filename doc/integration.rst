@@ -360,30 +360,30 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. No chain crosses a cl
 none needs a lockup latch. Every scan flop takes its scan input from the inverted output of the
 flop before it, so a chain with an odd number of flops inverts its data.
 
-.. list-table:: Scan chains (``scan_chains.txt`` of layout run 23)
+.. list-table:: Scan chains (``scan_chains.txt`` of layout run 69)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flops per chain
      - Output
-   * - 0, 1, 3, 5, 7, 9, 11, 13
+   * - 0 to 13
      - ``core_clk``
-     - 1,236
+     - 1,238
      - as shifted in
-   * - 2, 4, 6, 8, 10, 12, 14
+   * - 14
      - ``core_clk``
-     - 1,237
+     - 1,239
      - inverted
    * - 15
      - ``fabric_clk``
      - 183
      - inverted
 
-The chains hold 18,730 flops. The 13 flops left off them have no scan twin in the library: the
-four reset synchronizer flops, the four core port flops with an asynchronous reset and the five
+The chains hold 18,754 flops. The 15 flops left off them have no scan twin in the library: the
+six reset synchronizer flops, the four core port flops with an asynchronous reset and the five
 flops of the AHB front end that ``fabric_rst_n`` resets directly. ``make check-scan`` shifted
-2,086 bits through the chains of layout run 23 and found every chain as listed.
+2,094 bits through the chains of layout run 69 and found every chain as listed.
 
 In the shift mode both clocks run at 10 ns, chains 0 to 14 shift on ``core_clk`` and chain 15 on
 ``fabric_clk``. The scan ports carry a budget of 3 ns each way against their domain's clock.
@@ -876,14 +876,14 @@ The 28 SRAMs take the same added estimate as in the 16-lane block. The standard 
 Scan and cells
 ~~~~~~~~~~~~~~
 
-Sixteen chains hold 14,787 of the 14,800 registers, the longest chain 974 flops, and ``make
-checks PRODUCT=l8`` shifted a pattern through every chain of layout run 30. The other 13 registers
+Sixteen chains hold 14,811 of the 14,826 registers, the longest chain 976 flops, and ``make
+checks PRODUCT=l8`` shifted a pattern through every chain of layout run 70. The other 15 registers
 are on no chain. The scan ports and ``scan_en`` take the same budgets in both modes as on the
 16-lane block.
 
-The cell list and Vt mix of layout run 30 are in ``doc/cell_report_l8.rst``: no cell off the
-approved list, an SLVT share of 20.67% of the logic instances (limit 28%) and hold buffers at
-3.87% of the cell area (limit 7%). The views are described in `Views`_ together with the 16-lane
+The cell list and Vt mix of layout run 70 are in ``doc/cell_report_l8.rst``: no cell off the
+approved list, an SLVT share of 18.59% of the logic instances (limit 28%) and hold buffers at
+3.64% of the cell area (limit 7%). The views are described in `Views`_ together with the 16-lane
 block's.
 
 Limits of the derivative's figures

@@ -524,11 +524,11 @@ arrival of either clock. Its tree to the scan inputs' select pins and the clock
 gates' test enables is so checked at 10 ns, which covers the change from shift
 to capture of a stuck-at test. In the functional mode ``scan_en`` is held at 0.
 
-Layout run 23 stitched 18,730 flops. Chains 0 to 14 hold 1,236 or 1,237 flops
-each and chain 15 holds 183. The 13 flops left off the chains are the four
+Layout run 69 stitches 18,754 flops. Chains 0 to 14 hold 1,238 or 1,239 flops
+each and chain 15 holds 183. The 15 flops left off the chains are the six
 reset synchronizer flops, the four core port flops and the five flops of the AHB
 front end. The scan shift simulation (``make check-scan``) passes on every chain
-of layout run 26. The layout flow builds the scan enable tree with ``scan_en``
+of layout run 69. The layout flow builds the scan enable tree with ``scan_en``
 held at 0, and a scripted stage on the routed database then buffers the scan
 enable pins that miss hold in the shift mode: layout run 26 is run 23 with two
 such buffers. The shift mode closes with +5.25 ns of setup slack at SS on the
