@@ -362,6 +362,12 @@ proc derate_model {source target late early} {
 # short. The tables carry two decimals, so smaller shortfalls are rounding.
 set correction_floor 0.02
 
+# An arc that reads more pessimistic than this at an index is lowered to the flat timing there. The
+# derated clock-to-output arcs of the longest read data paths came out up to 1.1 ps pessimistic on
+# layout run 69, over the read-back's limit of 1 ps, and a pessimistic arc costs the integrator slack.
+# Pulse width arcs are left as written, without the clock reconvergence credit.
+set lowering_floor 0.5
+
 # Per timing type (rising_edge_early for the groups with an sdf_cond): the table sets that each hold
 # one compared value, their pick, and the sign of a pessimistic change. Clock tree and pulse width
 # tables are compared one by one, the others as the worse of the rise and fall tables.
@@ -609,6 +615,10 @@ proc correct_model {model samples timed target} {
     set points 0
     set short 0
     set largest -1e9
+    set high 0
+    set excess 0.0
+    set raised 0
+    set lowered 0
     set edits {}
     set sampled 0
     foreach names $sets {
@@ -630,9 +640,13 @@ proc correct_model {model samples timed target} {
         }
       }
       set worst [tcl::mathfunc::max {*}[dict values $shortfall]]
+      set least [tcl::mathfunc::min {*}[dict values $shortfall]]
       incr points [dict size $shortfall]
       set largest [expr {max($largest, $worst)}]
-      if {$worst <= $::correction_floor} continue
+      set excess [expr {max($excess, -$least)}]
+      set raise [expr {$worst > $::correction_floor}]
+      set lower [expr {-$least > $::lowering_floor && $type ne "min_pulse_width"}]
+      if {!$raise && !$lower} continue
 
       # the sample indices of each axis, every combination of which must have been timed
       set grid_axes {}
@@ -663,7 +677,11 @@ proc correct_model {model samples timed target} {
               dict set point [lindex $axis 0] $value
             }
             set value [table_value [dict get $table axes] [dict get $table rows] $point]
-            set value [expr {$value + $sign * max(0.0, [dict get $shortfall $grid])}]
+            set change [dict get $shortfall $grid]
+            if {($change > 0.0 && !$raise) || ($change <= 0.0 && $change >= -$::lowering_floor)} {
+              set change 0.0
+            }
+            set value [expr {$value + $sign * $change}]
             set value [expr {$sign > 0 ? ceil($value * 1000.0 - 1e-6) : floor($value * 1000.0 + 1e-6)}]
             lappend row [format %.3f [expr {$value / 1000.0}]]
           }
@@ -677,26 +695,38 @@ proc correct_model {model samples timed target} {
         lappend edits [list [dict get $table content] $content]
       }
       foreach value [dict values $shortfall] {
-        incr short [expr {$value > 0.0}]
+        incr short [expr {$raise && $value > 0.0}]
+        incr high [expr {$lower && $value < -$::lowering_floor}]
       }
+      set raised [expr {$raised || $raise}]
+      set lowered [expr {$lowered || $lower}]
     }
     if {!$sampled} continue
-    set corrected [llength $edits]
     foreach edit [lsort -integer -decreasing -index {0 0} $edits] {
       lassign $edit span content
       set body [string replace $body {*}$span $content]
     }
-    if {$corrected} {
+    if {$raised} {
       set note [format "/* raised to the flat timing at %d of %d points, at most %.3f ps */" $short $points $largest]
       regsub {(\n(\s*)timing_type\s*:[^\n]*)} $body "\\1\n\\2$note" body
+    }
+    if {$lowered} {
+      set note [format "/* lowered to the flat timing at %d of %d points, at most %.3f ps */" $high $points $excess]
+      regsub {(\n(\s*)timing_type\s*:)} $body "\n\\2$note\\1" body
+    }
+    if {$raised || $lowered} {
       lset text $position $body
     }
     lappend records [dict create pin $pin type $type related $related points $points short $short \
-      largest $largest corrected [expr {$corrected > 0}]]
+      largest $largest corrected $raised high $high excess $excess lowered $lowered]
   }
   if {[lsearch -exact [lmap record $records { dict get $record corrected }] 1] >= 0} {
     set library [lsearch -regexp $text {^library\s*\(}]
     set text [linsert $text [expr {$library + 1}] "  /* Arcs that read optimistic against the block's own timing at an index of their tables are raised to it there, as noted in each arc. */"]
+  }
+  if {[lsearch -exact [lmap record $records { dict get $record lowered }] 1] >= 0} {
+    set library [lsearch -regexp $text {^library\s*\(}]
+    set text [linsert $text [expr {$library + 1}] "  /* Arcs that read more than $::lowering_floor ps pessimistic against the block's own timing at an index of their tables are lowered to it there, as noted in each arc. */"]
   }
   write_text $target [join $text \n]
   foreach arc $dropped {
@@ -1050,14 +1080,18 @@ if {$view_mode eq "model"} {
   set records [correct_model $model $samples $timed $views_dir/${cell}_$view_corner.lib]
   set handle [open $reports_dir/corrections_$view_corner.txt w]
   puts $handle "# floor $correction_floor ps"
-  puts $handle "# arc pin timing_type related_pin points points_short largest_optimism corrected (ps)"
+  puts $handle "# lowering floor $lowering_floor ps"
+  puts $handle "# arc pin timing_type related_pin points points_short largest_optimism corrected points_high largest_pessimism lowered (ps)"
   set types {}
   set worst {}
+  set lowered_count 0
   foreach record $records {
-    lassign [lmap name {pin type related points short largest corrected} { dict get $record $name }] \
-      pin type related points short largest corrected
+    lassign [lmap name {pin type related points short largest corrected high excess lowered} { dict get $record $name }] \
+      pin type related points short largest corrected high excess lowered
     puts $handle [join [list arc $pin $type [expr {$related eq "" ? "-" : $related}] $points $short \
-      [format %.3f $largest] [expr {$corrected ? "yes" : "no"}]] \t]
+      [format %.3f $largest] [expr {$corrected ? "yes" : "no"}] $high [format %.3f $excess] \
+      [expr {$lowered ? "yes" : "no"}]] \t]
+    incr lowered_count $lowered
     if {$corrected} {
       dict incr types $type
     }
@@ -1073,6 +1107,7 @@ if {$view_mode eq "model"} {
   }
   append text [format ", largest optimism before %.3f ps (%s %s), %d points" [dict get $worst largest] \
     [dict get $worst pin] [dict get $worst type] [expr {$clock_count * $port_count}]]
+  append text ", $lowered_count lowered"
   puts $text
   puts "views: model $view_corner written to $views_dir"
   exit

@@ -970,6 +970,8 @@ def check_arcs(liberty_text, ports_file, model_sdc, corner, result, report, rows
 
 CORRECTION_NOTE = re.compile(r"timing_type\s*:\s*(\w+)\s*;\s*/\* raised to the flat timing at (\d+) of (\d+) points, "
                              r"at most ([-\d.]+) ps \*/(\s*sdf_cond\s*:)?")
+LOWERING_NOTE = re.compile(r"/\* lowered to the flat timing at (\d+) of (\d+) points, at most ([-\d.]+) ps \*/\s*"
+                           r"timing_type\s*:\s*(\w+)\s*;(?:\s*/\* raised[^*]*\*/)?(\s*sdf_cond\s*:)?")
 
 
 def read_corrections(path, result):
@@ -983,9 +985,10 @@ def read_corrections(path, result):
             continue
         fields = line.rstrip("\n").split("\t")
         try:
-            if fields[0] == "arc" and len(fields) == 8 and fields[7] in ("yes", "no"):
+            if fields[0] == "arc" and len(fields) == 11 and fields[7] in ("yes", "no") and fields[10] in ("yes", "no"):
                 arcs.append({"pin": fields[1], "type": fields[2], "related": fields[3], "points": int(fields[4]),
-                             "short": int(fields[5]), "largest": float(fields[6]), "corrected": fields[7] == "yes"})
+                             "short": int(fields[5]), "largest": float(fields[6]), "corrected": fields[7] == "yes",
+                             "high": int(fields[8]), "excess": float(fields[9]), "lowered": fields[10] == "yes"})
             else:
                 result.fail(f"{path}: unparsed line {line.strip()}")
         except ValueError:
@@ -1018,6 +1021,26 @@ def check_corrections(liberty_text, path, corner, result, report):
                 abs(written[key][2] - reported[key]["largest"]) > 0.0005:
             result.fail(f"{name}: the model notes {written[key]}, the report {reported[key]['short']} of "
                         f"{reported[key]['points']} points and {reported[key]['largest']:.3f} ps")
+    reported_low = {(arc["pin"], arc["type"], arc["related"]): arc for arc in arcs if arc["lowered"]}
+    written_low = {}
+    for match in LOWERING_NOTE.finditer(liberty_text):
+        start = liberty_text.rfind('pin("', 0, match.start())
+        pin = liberty_text[start + 5:liberty_text.index('"', start + 5)] if start >= 0 else "?"
+        group = liberty_text.rfind("timing()", 0, match.start())
+        related = re.search(r'related_pin\s*:\s*"?(\w+)"?', liberty_text[group:match.start()])
+        kind = match.group(4) + ("_early" if match.group(5) else "")
+        written_low[(pin, kind, related.group(1) if related else "-")] = (int(match.group(1)), int(match.group(2)),
+                                                                          float(match.group(3)))
+    for key in sorted(set(reported_low) | set(written_low)):
+        name = f"{key[0]} {key[1]} (related {key[2]})"
+        if key not in written_low:
+            result.fail(f"{name}: lowering reported, none in the model")
+        elif key not in reported_low:
+            result.fail(f"{name}: lowering in the model, none reported")
+        elif written_low[key][:2] != (reported_low[key]["high"], reported_low[key]["points"]) or \
+                abs(written_low[key][2] - reported_low[key]["excess"]) > 0.0005:
+            result.fail(f"{name}: the model notes lowering {written_low[key]}, the report {reported_low[key]['high']} of "
+                        f"{reported_low[key]['points']} points and {reported_low[key]['excess']:.3f} ps")
     if not arcs:
         return
     corrected = [arc for arc in arcs if arc["corrected"]]
@@ -1033,6 +1056,11 @@ def check_corrections(liberty_text, path, corner, result, report):
     left = max((arc for arc in arcs if not arc["corrected"]), key=lambda arc: arc["largest"], default=None)
     if left:
         text += f"; largest optimism left uncorrected {left['largest']:.3f} ps ({left['pin']} {left['type']})"
+    lowered = [arc for arc in arcs if arc["lowered"]]
+    if lowered:
+        most = max(lowered, key=lambda arc: arc["excess"])
+        text += (f"; {len(lowered)} arcs lowered to it at {sum(arc['high'] for arc in lowered)} points, largest "
+                 f"pessimism before {most['excess']:.3f} ps ({most['pin']} {most['type']})")
     result.note(text)
 
     report.append(f"corrections at {corner}")
@@ -1416,6 +1444,25 @@ def self_test(args):
         result = Result("liberty corrections")
         check_corrections(liberty_text[:start] + liberty_text[end:], corrections, corner, result, [])
         expect_failure("model without its first correction note", result)
+
+    # a report that claims a lowering the model lacks, and a model without its first lowering note
+    lines = corrections.read_text().splitlines()
+    first = next(index for index, line in enumerate(lines) if line.startswith("arc") and line.endswith("\tno"))
+    fields = lines[first].split("\t")
+    lines[first] = "\t".join(fields[:8] + ["1", "0.600", "yes"])
+    claimed = scratch / "corrections_claimed.txt"
+    claimed.write_text("\n".join(lines) + "\n")
+    result = Result("liberty corrections")
+    check_corrections(liberty_text, claimed, corner, result, [])
+    expect_failure(f"correction report claiming a lowering of {fields[1]} {fields[2]}", result)
+    low = LOWERING_NOTE.search(liberty_text)
+    if low is not None:
+        result = Result("liberty corrections")
+        check_corrections(liberty_text[:low.start()] + liberty_text[low.start():].replace(low.group(0)[:low.group(0).index("*/") + 2], "", 1),
+                          corrections, corner, result, [])
+        expect_failure("model without its first lowering note", result)
+    else:
+        print(f"self-test: no arc of the {corner} model is lowered, so the case of a model without a lowering note is not made")
 
     # The arc cases count only the differences that the delivered model does not already have.
     ports_file = reports / f"ports_{corner}.txt"
