@@ -1040,3 +1040,59 @@ INFO reads 0x0010_1010 and 0x0010_1008.
 Both metal-only changes, ``revision_1`` (INFO.REVISION 0x11) and ``enable_clear``, are qualified on
 these layouts by whole sign-off runs at both grades and on the derivative (records 60 to 65). Each
 keeps the release layout's slack at SS, and its hold changes by no more than 1.8 ps at any corner.
+
+
+Release 1.4
+-----------
+
+Release 1.4 delivers new base layouts of both products, layout run 69 for ``illite_gpm`` and
+``illite_gpm_1500`` and layout run 70 for ``illite_gpm_l8``, with the outlines, pins and grid of
+release 1.3. STATUS.MISMATCH is now kept when a core reset follows an errored result, and INFO reads
+0x0020_1010 and 0x0020_1008.
+
+``fabric_rst_n`` now also enters a ``core_clk`` reset synchronizer, which clears the MISMATCH event
+toggle. That path is a crossing from ``fabric_clk``, bounded by the delivered constraints' delay
+between the clocks, like the other crossings. The timing models carry its setup (recovery) arc to
+``core_clk``, and leave out the hold (removal) arc, which the hold false path between the clocks
+removes from the block's own timing. A top that times the two clocks together must treat this path
+as a crossing as well.
+
+.. list-table:: Layout runs 69 and 70 (records 71, 72 and 73)
+   :header-rows: 1
+
+   * - figure
+     - ``illite_gpm`` (709 ps)
+     - ``illite_gpm_1500`` (667 ps)
+     - ``illite_gpm_l8``
+   * - setup slack at SS, TT, FF (ps)
+     - +68.8, +180.3, +217.9
+     - +26.8, +138.3, +175.9
+     - +37.1, +154.4, +208.4
+   * - hold slack at SS, TT, FF (ps)
+     - +26.2, +15.2, +5.6
+     - the same
+     - +22.6, +13.1, +5.0
+   * - mean ``core_clk`` register arrival at SS, TT, FF (ps)
+     - 255.6, 199.1, 169.9
+     - the same
+     - 244.1 at SS
+   * - port registers' spread from the mean at SS (ps)
+     - 24.2
+     - 24.2
+     - 20.6
+   * - ``core_clk`` insertion at SS with OCV (ps, ``make check-insertion``)
+     - 174.3 to 294.7
+     - the same
+     - 154.3 to 286.1
+   * - power on the workload at TT (mW)
+     - 197.0
+     - 204.8
+     - 194.5
+   * - static drop at TT, sign-off (VDD, VSS)
+     - 1.97%, 1.82%
+     - 2.10%, 1.92%
+     - 2.18%, 2.33%
+   * - static drop at SS 0.63 V, own estimate (VDD, VSS)
+     - 2.04%, 1.97%
+     - 2.17%, 2.08%
+     - 2.43%, 2.51%

@@ -39,6 +39,38 @@ Release notes
 
 A release is named by the commit at which its release runs ran. The repository keeps no tags.
 
+Release 1.4
+-----------
+
+Release 1.4 delivers new base layouts of both products: layout run 69 for ``illite_gpm`` and
+``illite_gpm_1500``, built at 667 ps, and layout run 70 for ``illite_gpm_l8``, both from an empty
+build folder. Outlines, pins, supply grid, flow settings and the locked limits are release 1.3's.
+Both products take base layout number 2, so INFO reads 0x0020_1010 and 0x0020_1008.
+
+* ``illite_gpm_1500``, record 71: setup +26.8 ps at SS, hold +5.6 ps at FF, 204.8 mW, drop 2.10% and
+  1.92% at TT.
+* ``illite_gpm``, record 72: setup +68.8 ps, hold +5.6 ps, 197.0 mW, drop 1.97% and 1.82%.
+* ``illite_gpm_l8``, record 73: setup +37.1 ps, hold +5.0 ps, 194.5 mW, drop 2.18% and 2.33%.
+* Each whole run reads SIGNOFF PASS with 28 checks passed, and its figures are recorded in
+  ``runs/signoff.csv``.
+
+Changes from release 1.3.1:
+
+* STATUS.MISMATCH is no longer lost when a core reset follows an errored result within about four
+  core cycles. The source flop of the MISMATCH toggle synchronizer takes the fabric reset, through a
+  new reset synchronizer on ``core_clk`` (``u_fabric_reset_core_sync``), instead of the core reset,
+  and the slave no longer masks events while CORE_RESET is 1 (0b17ad0). The crossing list names the
+  fabric reset's entry into the core domain (187 crossings).
+* The bench's resets run checks MISMATCH through core resets next to an errored result, with the
+  result transferred or waiting in the output queue. It fails on the RTL of 1.3.1 on both products.
+* The hand-off views search a port that reaches registers of both clocks once for each clock, leave
+  out the writer's hold arc of ``fabric_rst_n`` to ``core_clk``, which the block's own timing does not
+  have, and lower an arc that reads more than 0.5 ps pessimistic to the flat timing.
+* The specification and the interface give the sequencer's delay after a cut stream, the weight
+  window's reset row, and eight rules that they had left out.
+* The metal-only changes ``revision_1`` and ``enable_clear`` belong to the release 1.3 layouts. No
+  target or CI step builds them at this release, and they are built at 31c20d6.
+
 Release 1.3.1
 -------------
 

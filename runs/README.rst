@@ -59,6 +59,14 @@ The runs used these netlists, as the RTL changed between them:
      - 68,732 (68,704 standard cells and 28 SRAMs)
      - 
      - 
+   * - 8 (667 ps, MISMATCH toggle on the fabric reset, release 1.4)
+     - 90,205 (90,177 standard cells and 28 SRAMs)
+     - 18,769
+     - 40,483
+   * - 8 at eight lanes and 709 ps (L8d)
+     - 69,091 (69,063 standard cells and 28 SRAMs)
+     - 14,826
+     - 37,289
 
 .. list-table:: Runs
    :header-rows: 1
@@ -754,6 +762,56 @@ The runs used these netlists, as the RTL changed between them:
      - 0
      - 
      - `66 <66_release_1_3_1.rst>`_
+   * - 69
+     - 8
+     - release 1.4 16-lane layout from an empty build folder, built at 667 ps
+     - 26.8
+     - 0
+     - 5.6
+     - 
+     - 0
+     - 
+     - `69 <69_mismatch_toggle.rst>`_
+   * - 70
+     - L8d
+     - release 1.4 derivative layout from an empty build folder
+     - 37.1
+     - 0
+     - 5.0
+     - 
+     - 0
+     - 
+     - `69 <69_mismatch_toggle.rst>`_
+   * - 71
+     - 8
+     - whole run of run 69 as illite_gpm_1500, SIGNOFF PASS, recorded
+     - 26.8
+     - 0
+     - 5.6
+     - 
+     - 0
+     - 
+     - `69 <69_mismatch_toggle.rst>`_
+   * - 72
+     - 8
+     - whole run of run 69 as illite_gpm, SIGNOFF PASS, recorded
+     - 68.8
+     - 0
+     - 5.6
+     - 
+     - 0
+     - 
+     - `69 <69_mismatch_toggle.rst>`_
+   * - 73
+     - L8d
+     - whole run of run 70, SIGNOFF PASS, recorded
+     - 37.1
+     - 0
+     - 5.0
+     - 
+     - 0
+     - 
+     - `69 <69_mismatch_toggle.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.
