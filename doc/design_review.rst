@@ -491,6 +491,19 @@ in ``tb/illite_gpm_tb.sv`` and says what the run does.
        and that the old tie case misses the fault. ``test=cases`` catches
        mutant 30 in the release 1.3.1 runs of records 66 and 67 and mutant 29
        in record 68.
+   * - T2
+     - STATUS.MISMATCH was lost when a core reset fell within about four core
+       cycles of an errored result's transfer, or while the result waited in
+       the output queue. The core reset cleared the source flop of the event
+       toggle before the fabric side had sampled it, and the slave dropped an
+       event that arrived while CORE_RESET was 1.
+     - serious
+     - The toggle takes the fabric reset through a reset synchronizer of its
+       own on ``core_clk``, and the slave takes every event. New base layouts
+       69 and 70.
+     - ``test=resets`` checks six core resets next to an errored result and
+       fails on the RTL of release 1.3.1 on both products. It passes in records
+       71, 72 and 73, each SIGNOFF PASS.
 
 Two budgets were found tight without a failing case. Insertion delay across the
 360 um outline was estimated at 363 to 405 ps with OCV, so the clock tree uses

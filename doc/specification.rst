@@ -367,7 +367,7 @@ Every crossing path is constrained by ``set_max_delay`` of one core period
 each payload ahead of its level. The receiver uses a payload no earlier than
 two of its own edges after the level reached its first synchronizer stage, at
 least 1.42 ns after launch, while the payload arrives within 709 ps. The
-crossing check of sign-off record 24 finds 185 crossing paths, and every one of
+crossing check of sign-off record 71 finds 187 crossing paths, and every one of
 them belongs to a scheme of the table.
 
 The same bound orders register writes against weight accesses. A write of

@@ -126,6 +126,39 @@ The core-clock insertion at SS with OCV is 174.3 to 294.7 ps on run 69 and 154.3
 18.6% of the logic instances. The mutant runs draw the same survivors as release 1.3.1 on 16 lanes,
 4 and control 97, with control 91 set aside by the command's rule; on the derivative 4 and controls 95 and 96, with mutant 20 set aside, as in record 68.
 
+Own checks
+----------
+
+``make checks`` passes on both layouts: cells and SLVT share, the four-state reset run on the RTL and
+the synthesized netlist (no unknown control output), scan shift on all 16 chains (2,094 bits on run
+69), hold buffers, insertion, floorplan and spares. The equivalence checker proves the synthesized and
+the final netlists of run 69 equal to the RTL (``make equiv-synth equiv-layout``).
+The own drop estimate at SS 0.63 V reads 2.04% and 1.97% (709 ps), 2.17% and 2.08% (667 ps), and
+2.43% and 2.51% on the derivative, all under 3%.
+
+Hand-off views
+--------------
+
+``make views`` failed on both layouts at first. ``fabric_rst_n`` now reaches ``core_clk`` registers,
+so its setup arc to ``core_clk`` had neither a budget nor a port bound and its flat value was unknown
+(64 errors a corner), and because recovery checks of both clocks share one path group the model
+session no longer sampled its arc to ``fabric_clk``. The writer's hold arc of ``fabric_rst_n`` to
+``core_clk`` had no path in the flat timing, which false-paths hold between the clocks. On run 69 the
+derated clock-to-output arcs of the longest ``ahb_hrdata`` paths also read up to 1.10 ps pessimistic
+at SS, over the 1 ps limit.
+
+The model session now searches such a port once for each clock and takes the arc reached through the
+delay bound between the clocks as that bound less the port's ``fabric_clk`` budget, the slack and the
+clock arrival (-89.1 ps at the first index on run 70, SS). The hold arc with no path is left out, and
+an arc more than 0.5 ps pessimistic at an index is lowered to the flat timing there. After this all
+21 checks pass on run 69 and all 18 on run 70.
+
+.. code-block:: text
+
+   run 69 SS  402 of 950 compared arcs raised; 52 arcs lowered at 1471 points, largest pessimism
+              before 1.103 ps (ahb_hrdata[31] rising_edge)
+   run 70 SS  70 arcs lowered at 1676 points, largest pessimism before 0.894 ps (ahb_hrdata[1])
+
 Not checked or left open
 ------------------------
 
