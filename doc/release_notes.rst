@@ -36,6 +36,11 @@ Release notes
      - 51 (``illite_gpm`` and ``illite_gpm_1500``), 53 (``illite_gpm_l8``), as 1.3
      - release runs from an empty build folder: ``illite_gpm_1500`` 66, ``illite_gpm`` 67,
        ``illite_gpm_l8`` 68; metal-only changes: 60 to 65 (the rebuilt layouts are the same)
+   * - 1.4
+     - e874e83
+     - 69 (``illite_gpm`` and ``illite_gpm_1500``), 70 (``illite_gpm_l8``)
+     - ``illite_gpm_1500``: 71 (whole run), 74 (release run); ``illite_gpm``: 72, 75;
+       ``illite_gpm_l8``: 73, 76
 
 A release is named by the commit at which its release runs ran. The repository keeps no tags.
 
@@ -53,6 +58,10 @@ Both products take base layout number 2, so INFO reads 0x0020_1010 and 0x0020_10
 * ``illite_gpm_l8``, record 73: setup +37.1 ps, hold +5.0 ps, 194.5 mW, drop 2.18% and 2.33%.
 * Each whole run reads SIGNOFF PASS with 28 checks passed, and its figures are recorded in
   ``runs/signoff.csv``.
+* The release runs ran at commit e874e83 in clean clones with empty build folders, one after the
+  other, and read SIGNOFF PASS with the release bars, 30 checks (the lock compared) and 18 of 18
+  recorded figures matched (records 74, 75 and 76). The rebuilt layouts equal runs 69 and 70 by
+  content hash.
 
 Changes from release 1.3.1:
 
@@ -70,6 +79,9 @@ Changes from release 1.3.1:
   window's reset row, and eight rules that they had left out.
 * The metal-only changes ``revision_1`` and ``enable_clear`` belong to the release 1.3 layouts. No
   target or CI step builds them at this release, and they are built at 31c20d6.
+
+After the release commit, with no change to an input of the flow or of the sign-off runs: the
+worst-path tables of records 72 and 73, finding T2 of the design review, and the run record.
 
 Release 1.3.1
 -------------

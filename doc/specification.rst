@@ -1195,8 +1195,8 @@ The rules are these:
   domain's synchronous reset through spare gates. A ``fabric_clk`` register
   takes the nearest free ``flop_fabric`` spare to the logic that it joins,
   wherever it lies: every east strip cluster holds one, and the clusters that
-  the placement stage gives one more in the lane 1 channel and the middle row
-  (section Spare cells) hold the others. On both release 1.3 layouts
+  the placement stage gives one more, in the lane 1 channel on the release 1.4
+  layouts (section Spare cells), hold the others. On both release 1.3 layouts
   ``enable_clear`` takes an east strip flop.
 * Only the touched nets are routed. The router otherwise moves neighbouring
   wires and clock trunks, so it runs in a scratch session in which every other

@@ -43,12 +43,14 @@ Layout
              eco_shift 4 buffers, eco_setup 0 swaps, final SS +38.4 ps, FF hold +7.3 ps
 
 These are the flow's own figures at the core period it was built at. A partial sign-off run of layout
-run 69 as ``illite_gpm_1500``, with every group but the bench's, passed its 23 checks before the whole
-runs; its record check failed only because the wire length had moved.
+run 69 as ``illite_gpm_1500``, with every group but the function group, passed 23 checks before the
+whole runs. Its goals check failed on the bench figures that it had not run, and its record check on
+the wire length and the excepted endpoints, which the new layout moves.
 
 The placer spread the 16-lane block's cells more than on run 51, with cells now along the west edge
 and the ``fabric_clk`` registers from about x = 263 um (243 um before). The wire length grew by 5.6%
-and the clock tree by 207 cells, and the worst drop moved to a cell at the west edge. The spare
+and the clock tree by 207 cells, and the worst ``VDD`` drop lies at a cell near the west edge
+(``rebuffer10131`` at 15.9, 78.0 um). The spare
 placement follows the ``fabric_clk`` registers, so the 16-lane block got five extra fabric spare flops
 in the lane 1 channel and none in the middle row, and the derivative two where it had four. The spare
 check failed on the specification's old tables, which now give these counts.
@@ -122,9 +124,33 @@ parent folder).
      - 187
 
 The core-clock insertion at SS with OCV is 174.3 to 294.7 ps on run 69 and 154.3 to 286.1 ps on run
-70 (``make check-insertion``). Hold buffers take 3.36% and 3.64% of the cell area, and SLVT 26.1% and
-18.6% of the logic instances. The mutant runs draw the same survivors as release 1.3.1 on 16 lanes,
-4 and control 97, with control 91 set aside by the command's rule; on the derivative 4 and controls 95 and 96, with mutant 20 set aside, as in record 68.
+70 (``make check-insertion``). Hold buffers take 3.36% and 3.64% of the cell area, and SLVT 26.1%
+and 18.6% of the logic instances. The mutant runs draw the same survivors as release 1.3.1 on 16
+lanes, 4 and control 97, with control 91 set aside by the command's rule; on the derivative 4 and
+controls 95 and 96, with mutant 20 set aside, as in record 68.
+
+Release runs
+------------
+
+Release 1.4 is commit e874e83. Two clean clones of it, each with an empty build folder and with the
+locked limits beside the checkout, so that the lock check ran, rebuilt both products (the 16-lane
+flow with its scan enable repair and setup recovery in about 4 minutes, the derivative's in 2 min
+38 s) and made the release runs with ``make signoff SIGNOFF_ARGS=--release``, one after the other:
+
+* record 74, ``illite_gpm_1500``: SIGNOFF PASS, 30 checks, 18 of 18 recorded figures matched, setup
+  +26.8 ps, hold +5.6 ps, 204.8 mW, with the test command's run beside it;
+* record 75, ``illite_gpm``: SIGNOFF PASS, 30 checks, 18 of 18, setup +68.8 ps, hold +5.6 ps,
+  197.0 mW;
+* record 76, ``illite_gpm_l8``: SIGNOFF PASS, 30 checks, 18 of 18, setup +37.1 ps, hold +5.0 ps,
+  194.5 mW.
+
+The own checks pass after each. The rebuilt final DEF and GDS equal those of runs 69 and 70 by content
+hash (``make layout-hashes``, GDS write dates set to zero):
+
+.. code-block:: text
+
+   run 69  final.def 032d3f61eb53aebf  final.gds 9014d55c7e6535d8  (records 71, 72, 74, 75)
+   run 70  final.def e2a2fc3800e34e99  final.gds 51d388e84c42b8a7  (records 73, 76)
 
 Own checks
 ----------
@@ -132,7 +158,7 @@ Own checks
 ``make checks`` passes on both layouts: cells and SLVT share, the four-state reset run on the RTL and
 the synthesized netlist (no unknown control output), scan shift on all 16 chains (2,094 bits on run
 69), hold buffers, insertion, floorplan and spares. The equivalence checker proves the synthesized and
-the final netlists of run 69 equal to the RTL (``make equiv-synth equiv-layout``).
+the final netlists of runs 69 and 70 equal to the RTL (``make equiv-synth equiv-layout``).
 The own drop estimate at SS 0.63 V reads 2.04% and 1.97% (709 ps), 2.17% and 2.08% (667 ps), and
 2.43% and 2.51% on the derivative, all under 3%.
 

@@ -812,6 +812,36 @@ The runs used these netlists, as the RTL changed between them:
      - 0
      - 
      - `69 <69_mismatch_toggle.rst>`_
+   * - 74
+     - 8
+     - release 1.4 run of run 69 as illite_gpm_1500 at e874e83 from an empty build folder, SIGNOFF PASS, 18 of 18 recorded figures
+     - 26.8
+     - 0
+     - 5.6
+     - 
+     - 0
+     - 
+     - `69 <69_mismatch_toggle.rst>`_
+   * - 75
+     - 8
+     - release 1.4 run of run 69 as illite_gpm at e874e83 from an empty build folder, SIGNOFF PASS, 18 of 18
+     - 68.8
+     - 0
+     - 5.6
+     - 
+     - 0
+     - 
+     - `69 <69_mismatch_toggle.rst>`_
+   * - 76
+     - L8d
+     - release 1.4 run of run 70 at e874e83 from an empty build folder, SIGNOFF PASS, 18 of 18
+     - 37.1
+     - 0
+     - 5.0
+     - 
+     - 0
+     - 
+     - `69 <69_mismatch_toggle.rst>`_
 
 Run 01 is timed with ideal clocks and fan-out wire loads, so its slack is an estimate of the synthesis
 tool alone. Runs 06 and 07 stopped before extraction, and their slack is read at global routing.
