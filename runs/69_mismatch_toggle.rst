@@ -144,6 +144,19 @@ flow with its scan enable repair and setup recovery in about 4 minutes, the deri
 * record 76, ``illite_gpm_l8``: SIGNOFF PASS, 30 checks, 18 of 18, setup +37.1 ps, hold +5.0 ps,
   194.5 mW.
 
+Last lines of the three runs, and four checks of record 75:
+
+.. code-block:: text
+
+   SIGNOFF PASS illite_gpm_1500: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS illite_gpm: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS illite_gpm_l8: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        48 of 48 items passed, 326 s
+   PASS  drc          3 of 3 items passed, 2088 s
+   PASS  record       18 of 18 items passed, 0 s
+
 The own checks pass after each. The rebuilt final DEF and GDS equal those of runs 69 and 70 by content
 hash (``make layout-hashes``, GDS write dates set to zero):
 
