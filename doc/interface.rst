@@ -665,6 +665,8 @@ data is given in the data phase.
      - 0
      - Sticky. Set when a result with error 1 enters the output queue, no
        later than 6 ``fabric_clk`` cycles after that result is transferred.
+       A result that enters the output queue within 3 ``core_clk`` cycles
+       after ``fabric_rst_n`` rises may leave it 0.
        Cleared by writing 1. A set and a clearing write in the same cycle
        leave it set.
    * - STATUS.BUSY
